@@ -100,3 +100,25 @@ check-bumps: build/fbc_top/3_pdn.odb
 	  $(OPENROAD) -no_init -exit flow/fbc_top/bumps.tcl > build/fbc_top/logs/bumps.log 2>&1 || { tail build/fbc_top/logs/bumps.log; exit 1; }
 	@cmp -s build/fbc_top/bumps.toml signoff/fbc_top.bumps.toml || \
 	  { echo "signoff/fbc_top.bumps.toml differs from what flow/fbc_top/bumps.tcl writes"; exit 1; }
+
+# The GDS writer must refuse a block that no LEF holds and one whose layout
+# does not cover its place, and pass one placed in N and FS.
+GDS_CASES := tests/cases/gds
+GDS_TEST := build/test_gds
+test_gds = env GDS_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(GDS_CASES)/block_case.lef" \
+  GDS_FILES=$(GDS_TEST)/$(1).gds $(PYTHON_EXE) flow/scripts/gds.py gds_case $(GDS_CASES)/$(2).def $(GDS_TEST)/out.gds \
+  > $(GDS_TEST)/$(1)_$(2).log 2>&1
+.PHONY: test-gds
+test-gds: | build
+	@mkdir -p $(GDS_TEST)
+	@$(PYTHON_EXE) $(GDS_CASES)/make_block.py $(GDS_TEST)/fitting.gds 20 30
+	@$(PYTHON_EXE) $(GDS_CASES)/make_block.py $(GDS_TEST)/narrow.gds 10 30
+	@$(call test_gds,fitting,placed) || { cat $(GDS_TEST)/fitting_placed.log; echo "test-gds: a fitting block was refused"; exit 1; }
+	@if $(call test_gds,fitting,missing_macro); then echo "test-gds: a block without LEF passed"; exit 1; fi
+	@grep -q "no LEF holds unknown_case" $(GDS_TEST)/fitting_missing_macro.log || \
+	  { cat $(GDS_TEST)/fitting_missing_macro.log; echo "test-gds: failed, but not on the missing LEF"; exit 1; }
+	@if $(call test_gds,narrow,placed); then echo "test-gds: a block narrower than its place passed"; exit 1; fi
+	@grep -q "is not where the DEF places one" $(GDS_TEST)/narrow_placed.log || \
+	  { cat $(GDS_TEST)/narrow_placed.log; echo "test-gds: failed, but not on the block's place"; exit 1; }
+	@echo "test-gds: a missing LEF and a misplaced block are refused, a fitting block passes"
+ci-place: test-gds
