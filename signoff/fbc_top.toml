@@ -85,3 +85,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after floorplan and stitches the chains after placement"
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi0_awaddr[0]", "axi0_awaddr[1]", "axi0_awaddr[2]", "axi0_awaddr[3]", "axi0_awaddr[4]", "axi0_awaddr[5]",
+  "axi1_awaddr[0]", "axi1_awaddr[1]", "axi1_awaddr[2]", "axi1_awaddr[3]", "axi1_awaddr[4]", "axi1_awaddr[5]"]
+reason = "every write is one 64-byte chunk at a multiple of 64, so address bits 5:0 are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi0_awlen", "axi0_awsize", "axi0_awburst", "axi1_awlen", "axi1_awsize", "axi1_awburst"]
+reason = "every burst is two beats of 32 bytes, INCR (awlen 1, awsize 5, awburst 1)"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["tile0_addr[0]", "tile0_addr[1]", "tile0_addr[2]", "tile0_addr[3]", "tile0_addr[4]", "tile0_addr[5]", "tile0_addr[6]", "tile0_addr[7]", "tile0_addr[8]", "tile0_addr[9]",
+  "tile1_addr[0]", "tile1_addr[1]", "tile1_addr[2]", "tile1_addr[3]", "tile1_addr[4]", "tile1_addr[5]", "tile1_addr[6]", "tile1_addr[7]", "tile1_addr[8]", "tile1_addr[9]",
+  "hdr_req_addr[0]", "hdr_req_addr[1]", "hdr_req_addr[2]", "hdr_req_addr[3]", "hdr_req_addr[4]", "hdr_req_addr[5]", "hdr_req_addr[6]", "hdr_req_addr[7]", "hdr_req_addr[8]", "hdr_req_addr[9]"]
+reason = "a superblock address is a multiple of 1 KiB, and bits 9:0 on a port are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers are 32-bit words, and bits 1:0 of a register address are ignored"
