@@ -50,6 +50,20 @@ foreach row {bottom top} y [list $bottom_y $top_y] names [list $bottom_row $top_
   }
 }
 
+# Channels
+# The channels between slices carry wires and repeaters only. Soft blockages
+# keep the global placer out of them and still let repair put buffers there.
+# Without them, the placer left registers and a clock gate of the tile ports
+# in the channels (run top_route_1).
+foreach row {bottom top} y [list $bottom_y $top_y] {
+  for {set index 1} {$index < 4} {incr index} {
+    set left [expr {$first_x + $index * ($slice_width + $channel) - $channel}]
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($left + $channel) * $dbu)}] [expr {round(($y + $slice_height) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 # South edge pins in the committed order
 source $flow_dir/scripts/pins.tcl
 set south {}

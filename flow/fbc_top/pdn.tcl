@@ -39,8 +39,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # wire of the top could then cross a slice (global routing overflowed so,
 # run top_cts_2). The M7 straps take 10% of the M7 tracks over a slice, and
 # the rest carry the top's signals across the slices.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells fbc_slice \
-  -halo [lrepeat 4 $macro_halo]
+# The slices' grid has no halo of its own, for the reason given in the
+# slice's grid script: a halo there took out the via stacks of the rail on
+# the halo edge, and VSS dropped 19.9% on the band's lower edge (run
+# top_route_1).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells fbc_slice
 add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width \
   -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch \
   -offset $m7_strap_offset -starts_with POWER

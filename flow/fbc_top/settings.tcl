@@ -65,7 +65,12 @@ set m7_strap_offset 2.7
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+# The top's cells fill about a sixth of the area outside the slices. At a
+# target density of 0.60 the placer packed them at 50 to 70% into the 28 um
+# of the band next to the lower row's pins and left the upper half of the
+# band at 2 to 10%, and detailed routing left 10,408 violations in that
+# strip (run top_route_1). A lower target spreads them over the band.
+set place_density 0.35
 set cell_padding 1
 
 # Clock tree
