@@ -362,6 +362,17 @@ and the upper row at y = 226.26 um, so the crossbar band between them is
 the slice's east edge, and the staging and tag SRAMs sit next to the link
 edge, with every SRAM's pin edge facing the logic.
 
+The top's own cells fill about a sixth of the area that the slices and the
+channels leave free (7,023 um2 of 42,334 um2 at global placement, run
+``top_route_2``), so the placer has room to spread them. At a target density
+of 0.60 it packed them at 50 to 70% into the lower 28 um of the band, beside
+the lower row's link pins and the south edge's wires, and left the upper
+half of the band at 2 to 10%. Detailed routing then failed in that strip
+(runs/top_route_1.rst). The top is therefore placed at a target density of
+0.35, which leaves no 40 by 8 um patch of the band above 36%. The channels
+carry wires and repeaters only: soft placement blockages over them keep the
+global placer out, while repair can still put buffers there.
+
 Slice port budgets
 ------------------
 
