@@ -11,10 +11,10 @@ fbc_slice,core_area_um2,17570.6
 fbc_slice,die_area_um2,18152.9
 fbc_slice,excepted_endpoints,0
 fbc_slice,exceptions,4
-fbc_slice,hold_slack_ns,0.005149
+fbc_slice,hold_slack_ns,-0.000193
 fbc_slice,period_ns,0.943
 fbc_slice,power_mw,22.5983
-fbc_slice,setup_slack_ns,0.024545
+fbc_slice,setup_slack_ns,0.001277
 fbc_slice,synth_cells,40574
 fbc_slice,timed_endpoints,39610
 fbc_slice,wire_length_um,375495
