@@ -33,6 +33,9 @@ top_cts_3          top    cfabdf7 (3) clock tree   -471.8   -194,633   -32.1    
 top_grt_4          top    b4e6692 (3) global route -331.9   -33,419    -321.3   0         --    stopped in hold repair
 top_cts_4          top    0447d29 (3) clock tree   -333.3   -14,175    +8.7     --        --    61,092 cells without fill
 top_route_1        top    9bcae29 (3) global route -253.7   -3,732     +9.9     0         --    64,633 cells without fill
+slice_route_4      slice  2246121 (2) final        +1.3     0.0        -0.19    0         0     6,996 um2 cells, 57.2%
+top_route_2        top    a4f1ee4 (3) global route -182.0   -926       +10.0    0         --    63,344 cells without fill
+top_route_3        top    2246121 (4) global route -138.4   -1,032     +6.4     0         --    63,033 cells without fill
 ================== ====== =========== ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -45,6 +48,9 @@ detailed-route violations, as signoff's whole run also read them.
 (3) Flow commit; the RTL is that of 86bb10c, and the slices are the routed
 slice of ``slice_route_2``. The global-route row gives setup after its
 repair and hold at SS before its repair.
+
+(4) Flow commit; the RTL is that of 86bb10c, and the slices are the routed
+slice of ``slice_route_4``. Built by make.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -91,3 +97,10 @@ Records
 * slice_eco_1.rst: the engineering change stage passes the routed slice on
   unchanged, with byte-identical final files, and a trial of its repair path
   with raised margins.
+* slice_route_4.rst: the grid fix built by make, its whole sign-off run
+  failing only on 0.19 ps of hold at FF, and the ECO round's fault.
+* top_route_2.rst: the top's cells spread over the band and kept out of the
+  channels, the slices' grid halo on the band's edge, and the GDS writer's
+  misplaced mirrored slices.
+* top_route_3.rst: the top built by make through global routing on the new
+  slice, and its detailed route stopped by the memory limit.
