@@ -82,3 +82,25 @@ Open
 - Both rails peak less than 0.07 points under the limit, at the tag SRAM's
   pins (as in ``slice_route_3``).
 - The DRC deck ran on 39 of the die's 192 windows.
+
+ECO round outside make
+----------------------
+
+The round was then run by hand on a copy of 6_route.odb and its SPEF, at
+four threads, with its output unbuffered. It did not fault there. Its setup
+repair, which aims at the slice's 30 ps setup margin although setup met at
+every corner, stopped instead::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_41791_/QN'
+  and net '_00260_' at grid (80655, 115425): found route to 1 pins, expected 4
+
+A round now repairs only the kind of miss that it has (flow/scripts/eco.tcl).
+Run again with that change, the round took the hold misses alone: 124
+endpoints below the hold margin, 125 hold buffers. Detailed routing of the
+changed nets and their neighbours left 5,288 violations after its first
+pass and 638 after the next, then stopped on three pins without an access
+point (DRT-1231, u_quadtree.tree_node_diff[0][27]_reg/D and two SE pins).
+The stage's retry removed those nets' wires and started the route again,
+which was at 2,160 violations when the round was stopped, 40 minutes in,
+because at 18.5 GB it had taken the memory that the top's route needed
+(``top_route_3``). The repair path therefore still has no routed result.

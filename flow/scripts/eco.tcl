@@ -293,12 +293,18 @@ proc repair_round {} {
   set_dont_use $dont_use_cells
   remove_fillers
   global_route -start_incremental
-  if {[info exists setup_repair_scan_en] && $setup_repair_scan_en eq "0"} {
+  # A round repairs only the kind of miss that it has. Setup repair on a
+  # routed block that met setup rebuffered from the global routes and stopped
+  # on a net whose routes reached one pin of four (RSZ-0074, run slice_route_4).
+  set setup_missed [expr {[lsearch -glob $misses "setup at *"] >= 0}]
+  if {$setup_missed && [info exists setup_repair_scan_en] && $setup_repair_scan_en eq "0"} {
     repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $repair_setup_margin
     unset_case_analysis [get_ports scan_en]
+  } elseif {$setup_missed} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $repair_setup_margin
   } else {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $repair_setup_margin
   }
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
