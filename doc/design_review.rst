@@ -191,8 +191,10 @@ and medium where a margin or a rate is lost.
      - Placed timing of the top (runs ``top_place_2`` to ``top_place_6``);
        after global routing on the clock tree of run ``top_cts_4`` the AXI
        stage registers miss by up to 170 ps at SS, and the enables of two
-       clock gates fed from the ready pins by up to 254 ps; that miss is
-       open (runs ``top_route_1``)
+       clock gates fed from the ready pins by up to 254 ps (run
+       ``top_route_1``). With the band spread out, the gates miss by up to
+       138 ps and the stage registers by up to 25 ps (run ``top_route_3``);
+       those misses are open
    * - R19
      - The AXI write strobes were unknown from power-up until each port's
        first W beat.
