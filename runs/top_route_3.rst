@@ -48,3 +48,27 @@ and the first optimization pass was at 30,436 after three tenths of the die
 killed the router for want of memory (20 GB resident). A scratch ECO round
 on the slice, started beside it, had grown to 18 GB. make therefore stopped
 at the route stage, and this run has no routed database.
+
+To see how far the band had improved, the same global route was then
+routed by hand outside make, with the detailed router cut to one
+optimization pass as in ``top_route_1`` (eight threads, 1 h 50 min). The
+initial pass again left 39,139 violations, so the route repeats at a fixed
+thread count. After the optimization pass:
+
+=========================== ============== ==============
+Violations after two passes top_route_1    top_route_3
+=========================== ============== ==============
+all                         15,780         8,622
+y = 160 to 180 um           10,408         2,851
+y = 180 to 200 um           4,660          4,460
+y = 200 to 220 um           185            773
+south strip (y < 20 um)     151            337
+=========================== ============== ==============
+
+The strip next to the lower row's pins is largely cleared, but the middle
+of the band (y = 180 to 200 um, mostly over x = 80 to 200 um) is as
+crowded as before. Over the whole die the violations are mostly spacing and
+end-of-line rules on M2 to M4, with 1,207 shorts on M2 and M4. That is where the spread cells now stand
+thickest, so the band still needs more routing room or fewer wires through
+its middle. The flow's own route has more passes to mend it, but none has
+yet finished.
