@@ -193,8 +193,10 @@ and medium where a margin or a rate is lost.
        stage registers miss by up to 170 ps at SS, and the enables of two
        clock gates fed from the ready pins by up to 254 ps (run
        ``top_route_1``). With the band spread out, the gates miss by up to
-       138 ps and the stage registers by up to 25 ps (run ``top_route_3``);
-       those misses are open
+       138 ps and the stage registers by up to 25 ps (run ``top_route_3``).
+       On the routed top, with its route violations open, the gates miss by
+       up to 225 ps and the stage registers by up to 124 ps at SS (run
+       ``top_route_4``); those misses are open
    * - R19
      - The AXI write strobes were unknown from power-up until each port's
        first W beat.

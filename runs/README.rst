@@ -36,6 +36,7 @@ top_route_1        top    9bcae29 (3) global route -253.7   -3,732     +9.9     
 slice_route_4      slice  2246121 (2) final        +1.3     0.0        -0.19    0         0     6,996 um2 cells, 57.2%
 top_route_2        top    a4f1ee4 (3) global route -182.0   -926       +10.0    0         --    63,344 cells without fill
 top_route_3        top    2246121 (4) global route -138.4   -1,032     +6.4     0         --    63,033 cells without fill
+top_route_4        top    77152f8 (4) final        -224.9   -18,022    -121.2   0         8,622 8,758 um2 cells, 76.5%
 ================== ====== =========== ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -50,7 +51,9 @@ slice of ``slice_route_2``. The global-route row gives setup after its
 repair and hold at SS before its repair.
 
 (4) Flow commit; the RTL is that of 86bb10c, and the slices are the routed
-slice of ``slice_route_4``. Built by make.
+slice of ``slice_route_4``. Built by make. The final row gives setup at SS
+and hold at FF on the extracted layout, and the detailed router's
+violations after its two passes.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -104,3 +107,6 @@ Records
   misplaced mirrored slices.
 * top_route_3.rst: the top built by make through global routing on the new
   slice, and its detailed route stopped by the memory limit.
+* top_route_4.rst: both levels built by make from an empty folder to GDS,
+  the top's two-pass route with 8,622 violations, and ``make signoff`` on
+  both levels with the project's own checks.
