@@ -107,9 +107,20 @@ configuration registers' paths from ``cfg_clk`` into the slices'
 launches at 314.8 ps and reaches u_slice4 at 383.9 ps through its hold
 buffer, against the slice clock pin at 340.0 ps and the slice model's hold
 time of 160.4 ps, -121.2 ps. At SS the worst are u_slice1's link_in_data
-inputs (-51.9 ps). How much of the loss comes from the routed clock wires,
-from the detours and shorts of the open route, or from the Vt swaps of
-setup repair after the clock tree was not traced.
+inputs (-51.9 ps).
+
+To split the loss, the global-route database (6_grt.odb) was timed at FF
+alone with placement parasitics and the clock wires estimated on M5, as the
+clock tree stage times, by flow/scripts/corner_session.tcl run by hand
+outside make: hold -25.8 ps, 18 endpoints (u_axi0.awfire_q_reg/D from the
+awready input, and the same u_slice4 ``ctrl_body_base[3]`` path at -22.2
+ps). Global routing repairs at SS alone and does not time FF
+(flow/fbc_top/settings.tcl, ``repair_corners``), so nothing after the clock
+tree guards hold at FF; that is a gap in the flow. The larger part comes
+with the routed wires: on the same path the clock reaches u_slice4's pin at
+340.0 ps on the routed top against 255.0 ps in the estimate, 85 ps later,
+while the configuration register's clock moves from 324.9 to 314.8 ps. The
+slices' clock net on the routed top was not examined further.
 
 The worst slew misses are data pins of the band's long wires (560.7 ps at
 u_tile1.head_data[79]_reg/D against 320 ps), on nets that cross the
