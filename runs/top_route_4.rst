@@ -119,8 +119,28 @@ ps). Global routing repairs at SS alone and does not time FF
 tree guards hold at FF; that is a gap in the flow. The larger part comes
 with the routed wires: on the same path the clock reaches u_slice4's pin at
 340.0 ps on the routed top against 255.0 ps in the estimate, 85 ps later,
-while the configuration register's clock moves from 324.9 to 314.8 ps. The
-slices' clock net on the routed top was not examined further.
+while the configuration register's clock moves from 324.9 to 314.8 ps.
+The slices' own clock tree is a chain of eight BUFx12f stages
+(block_clock_1 to _8). The same report on both databases, at FF:
+
+=============== ================ ==============
+Stage output    Global route     Routed, SPEF
+                (M5 estimate)
+=============== ================ ==============
+block_clock_2   53.1 ps          48.2 ps
+block_clock_4   109.2 ps         135.7 ps
+block_clock_6   171.2 ps         230.7 ps
+block_clock_8   236.2 ps         327.6 ps
+u_slice4/clk    255.0 ps         340.0 ps
+=============== ================ ==============
+
+From the third stage on, each stage takes 42 to 54 ps on the routed wires
+against 28 to 34 ps in the estimate, with the load on each stage about 50%
+higher (20.2 against 13.6 fF). The chain's long wires are estimated on M5,
+but the route gives them longer or more resistive paths; which layers they
+took, and whether they detour round the band's violations, was not read
+from the route. The next step is to route the chain on the upper clock
+layers with a rule of its own, or to time it with the layers it gets.
 
 The worst slew misses are data pins of the band's long wires (560.7 ps at
 u_tile1.head_data[79]_reg/D against 320 ps), on nets that cross the
@@ -218,10 +238,23 @@ clock at a mean of 776.6 ps (spread 90.4 ps) and the slice's at 946.1 ps
 (spread 43.2 ps), 169.5 ps apart; on link_out the top's spread is 131.7
 ps. The top's tree puts its port registers well before the slices' flops.
 
+After the pending rows were brought up to date, ``signoff run
+signoff/fbc_top.toml`` again on the same build, with ``--only`` the twenty
+steps that had failed or stood open (log
+build/checks/signoff_fbc_top_rows.log), gave SIGNOFF PARTIAL: 15 passed,
+lvs, slack, clocks and electrical open under their rows, antenna not
+applicable (the kit has no antenna rules). Its figures: power 207.06 mW on
+the workload, each slice counted with the 22.59 mW of its own run; cell
+area 8,320.6 um2; 52,886 timed endpoints.
+
+The four-state reset check passed (640 cycles, no unknown control output
+after reset, and both self-test inputs failing as they must).
+
 Not yet in this record
 ----------------------
 
-When this record was written, the top's routing, drc, mutants and record
-steps, the top's scan shift simulation, the four-state check and the
-summary of ``make signoff`` had not ended; their rows in signoff/pending
-give the router's own figures.
+When this record was written, the whole run's routing, drc and record
+steps (the kit's DRC deck in 424 windows, 170 of them done after 35
+minutes), the top's scan shift simulation (four chains of 21,779 and
+21,780 flops) and the rest of ``make signoff`` had not ended; the routing
+and drc rows in signoff/pending give the router's own figures.
