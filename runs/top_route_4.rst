@@ -206,7 +206,8 @@ slvt_share       PASS    slice 269 of 45,318 cells (0.59%), top 1,092 of 48,021 
 channel_width    PASS    widest plain channel 11.664 um (u_slice0 to u_slice1), limit 12 um
 clock_slew       FAIL    slice passes (worst 71.0 ps at SS); top 91 pins over 75 ps at SS, 46
                          at TT, 23 at FF, worst 203.1 ps at u_tile1.head_number[19]_reg/CLK
-scan_shift       PASS    slice, four chains (the top: see below)
+scan_shift       PASS    slice, four chains of 2,371 and 2,372 flops (Icarus); top, four
+                         chains of 21,779 and 21,780 flops (Verilator, 365 s)
 flat_timing      FAIL    see below
 port_skew        FAIL    60 groups over 30 ps at SS, 58 at TT, 50 at FF
 ================ ======= =====================================================================
@@ -254,7 +255,6 @@ Not yet in this record
 ----------------------
 
 When this record was written, the whole run's routing, drc and record
-steps (the kit's DRC deck in 424 windows, 170 of them done after 35
-minutes), the top's scan shift simulation (four chains of 21,779 and
-21,780 flops) and the rest of ``make signoff`` had not ended; the routing
+steps (the kit's DRC deck in 424 windows, 312 of them done after 50
+minutes) and the rest of ``make signoff`` had not ended; the routing
 and drc rows in signoff/pending give the router's own figures.
