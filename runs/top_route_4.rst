@@ -258,7 +258,7 @@ The whole run's routing step reads 7,843 router violations on the routed
 database (the router counted 8,622 after its second pass), 1,451 shorts
 between nets, VDD and VSS among them, and no open net among 50,944 signal
 nets; wire length 1,462,432 um with 816,326 vias, M2 to M4 carrying
-1,151,295 um of it. The kit's DRC deck, run in 424 windows over 81 minutes,
+1,151,295 um of it. The kit's DRC deck, run in 424 windows and ending 81 minutes after the run began,
 finds 4,855 violations, each marked in the fbc_top cell and none in the
 stock cells: 2,034 M6 wider than 640 nm, 850 M4 bends, 794 and 410 M4
 spacing, 421 V7 enclosure, 97 M6 bends, 90 M6 spacing, 58 V4 spacing and
