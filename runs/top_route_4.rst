@@ -258,13 +258,13 @@ The whole run's routing step reads 7,843 router violations on the routed
 database (the router counted 8,622 after its second pass), 1,451 shorts
 between nets, VDD and VSS among them, and no open net among 50,944 signal
 nets; wire length 1,462,432 um with 816,326 vias, M2 to M4 carrying
-1,151,295 um of it. The kit's DRC deck, run in 424 windows and ending 81 minutes after the run began,
-finds 4,855 violations, each marked in the fbc_top cell and none in the
-stock cells: 2,034 M6 wider than 640 nm, 850 M4 bends, 794 and 410 M4
-spacing, 421 V7 enclosure, 97 M6 bends, 90 M6 spacing, 58 V4 spacing and
-101 more on M3 to M7 and V3 to V6. 4,438 of the 4,855 lie in the band
-between the slice rows (y = 160 to 230 um). Both steps stand open under
-their pending rows with these figures.
+1,151,295 um of it. The kit's DRC deck, run in 424 windows and ending 81
+minutes after the run began, finds 4,855 violations, each marked in the
+fbc_top cell and none in the stock cells: 2,034 M6 wider than 640 nm, 850
+M4 bends, 794 and 410 M4 spacing, 421 V7 enclosure, 97 M6 bends, 90 M6
+spacing, 58 V4 spacing and 101 more on M3 to M7 and V3 to V6. 4,438 of the
+4,855 lie in the band between the slice rows (y = 160 to 230 um). Both
+steps stand open under their pending rows with these figures.
 
 The whole run's verdict was SIGNOFF FAIL for the top only because sixteen
 pending rows of the unrouted top still stood where their steps now pass;
