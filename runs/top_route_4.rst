@@ -271,3 +271,34 @@ pending rows of the unrouted top still stood where their steps now pass;
 the rerun above confirms the rows as they are now. Its record step is open:
 runs/signoff.csv has no row for the top, and a second whole run with
 ``--record`` did not fit in the session.
+
+Summary of ``make signoff``
+---------------------------
+
+``make signoff`` ended at 18:53 after 2 h 19 min, with SUMMARY FAIL
+(build/checks/summary.txt):
+
+::
+
+  OPEN  signoff       signoff_fbc_slice.log SIGNOFF OPEN fbc_slice: 25 passed; open: rtl, slack, clocks
+  FAIL  signoff       signoff_fbc_top.log SIGNOFF FAIL fbc_top: 7 passed; failed: gatesim, equiv, rtl,
+                      structure, crossings, placement, macros, grid, antenna, power, ir, corners,
+                      parasitics, sdc, constrained, exceptions; open: routing, drc, lvs, slack, clocks,
+                      electrical, levels, record
+  PASS  slvt_share    fbc_slice  SLVT 269 of 45318 cells, 0.59%, limit 35%
+  PASS  clock_slew    fbc_slice  worst 71.0 ps at SS func
+  PASS  slvt_share    fbc_top    SLVT 1092 of 48021 cells, 2.27%, limit 35%
+  OPEN  clock_slew    fbc_top    func SS: 91 pins over the limit; ... worst 203.1 ps
+  PASS  channel_width fbc_top    widest plain channel 11.664 um, 0 of 6 over the limit of 12 um
+  OPEN  flat_timing   design     flat-timing failed, see build/checks/design/flat_timing.log
+  OPEN  port_skew     design     port-skew failed, see build/checks/design/port_skew.log
+  PASS  scan_shift    fbc_slice
+  PASS  scan_shift    fbc_top
+  PASS  fourstate     design
+  SUMMARY FAIL
+
+The one failure is the top's whole run, whose sixteen failed steps are the
+stale pending rows named above; with the rows as now committed, those steps
+pass or stand open (the rerun with ``--only``). The summary was not run
+again on the committed rows, since that needs a second whole top run.
+
