@@ -47,8 +47,9 @@ set clock_net_rules {block_clock_net_* 2}
 
 # Slew and load are repaired on the placement's wire estimate. On the global
 # routes' parasitics, each buffer of that repair waited on a pass of the
-# global router over the whole die, and twice the repair had not ended its
-# first iteration after 20 and 30 min (run top_route_5, both stopped; the
-# cause was not traced). The setup and hold repairs that follow, and the
+# global router over the whole die, and the repair had not ended its first
+# iteration after 30 min with the constraints read after the global route,
+# nor after 12 min with them read before it (run top_route_5, both stopped;
+# the cause was not traced). The setup and hold repairs that follow, and the
 # stage's reports, read the global routes.
 set route_slew_repair_on_placement 1

@@ -48,13 +48,20 @@ estimate_parasitics -global_routing
 # Each repair moves cells, and only the nets that moved are routed again.
 unset_case_analysis [get_ports test_mode]
 # A level that sets route_slew_repair_on_placement repairs slew and load on
-# the placement's wire estimate, so that no buffer waits on a reroute.
+# the placement's wire estimate, so that no buffer waits on a reroute, inside
+# the incremental global route: the global router then learns of the
+# repair's new nets as they are made. Begun after that repair, detailed
+# placement stopped with a segment fault in the global router's record of
+# changed nets (run top_route_5).
 if {[info exists route_slew_repair_on_placement]} {
   estimate_parasitics -placement
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+} else {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  global_route -start_incremental
 }
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
 
@@ -63,11 +70,7 @@ estimate_parasitics -global_routing
 # again here, on the global routes' parasitics: the port budgets count from
 # the register whose clock arrival is nearest the mean, chosen as the
 # constraints are read, and without wires that choice is nearly arbitrary.
-# Read right after the global route, ahead of the slew repair, the slew
-# repair ran 30 min without ending its first iteration, each buffer it placed
-# waiting on a pass of the global router (run top_route_5, stopped; the cause
-# was not traced), so they are read after that repair, and the parasitics
-# estimated once more.
+# The parasitics are estimated once more after them.
 if {[info exists route_constraints_after_routes]} {
   read_route_constraints
   estimate_parasitics -global_routing
