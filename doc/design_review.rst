@@ -218,10 +218,32 @@ and medium where a margin or a rate is lost.
      - None yet. The port registers and the slices' flops must come within
        the port skew limit of 47.15 ps, so either the slices' chain gets
        shorter or the top's register groups are set later, and hold repair
-       must keep SS setup in view.
+       must keep SS setup in view. Setting the slices at the top's latest
+       group, with two delay stages ahead of the top's own tree, took the
+       routed top's worst FF hold from -121.2 to -53.8 ps, now on a
+       slice-to-top path, but that run also changed the band and the slew
+       repair and lost setup, so the flow went back (run ``top_route_5``).
      - The clock tree stage's report of the slices' tree, quoted in
        runs/top_grt_5.rst; port skew and flat timing on the routed levels
        (run ``top_route_4``); hold repair at FF after global routing (run
-       ``top_grt_5``); open in
+       ``top_grt_5``), and the tree set at the latest group (run
+       ``top_route_5``); open in
        signoff/pending (``fbc_top:slack``, ``fbc_top:clocks``,
        ``port_skew``, ``flat_timing``)
+   * - R21
+     - The crossbar band between the slice rows, 62.64 um tall, carries every
+       horizontal wire of the top. M4 was 63 to 74% full across its height
+       between x = 80 and 220 um, and the detailed route left 4,460 of its
+       8,622 violations between y = 180 and 200 um; holding back more of M2
+       to M4 in global routing did not route in time.
+     - high
+     - None yet. A band two strap pitches taller (73.44 um, die 534.600 x
+       400.950 um) left 9,556 violations after the same two passes, again in
+       the band's lower half (y = 160 to 200 um), on M2 to M4, where the
+       placer packs the top's cells against the lower row and leaves the
+       upper half almost empty; so the band keeps its height, and the next
+       fix spreads the band's cells over its height.
+     - Global and detailed routing of the top (runs ``top_route_4``,
+       ``top_grt_5`` and ``top_route_5``); open in signoff/pending
+       (``fbc_top:routing``, ``fbc_top:drc``, ``fbc_top:lvs``) while the
+       route has violations

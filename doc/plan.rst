@@ -358,7 +358,9 @@ utilization (run ``slice_place_2``).
 The die is then 520.560 um by 390.420 um. The lower row sits at y = 10.26 um
 and the upper row at y = 226.26 um, so the crossbar band between them is
 62.64 um tall, and the rows are 216 um apart, exactly 40 pitches of the
-5.4 um M8 strap pitch (review R7). The fakeram_256x128 stands upright against
+5.4 um M8 strap pitch (review R7). A band two pitches taller was tried and
+routed no better, since the violations come from the cells packed in the
+band's lower half, not from its height (run ``top_route_5``, review R21). The fakeram_256x128 stands upright against
 the slice's east edge, and the staging and tag SRAMs sit next to the link
 edge, with every SRAM's pin edge facing the logic.
 

@@ -38,6 +38,8 @@ top_route_2        top    a4f1ee4 (3) global route -182.0   -926       +10.0    
 top_route_3        top    2246121 (4) global route -138.4   -1,032     +6.4     0         --    63,033 cells without fill
 top_route_4        top    77152f8 (4) final        -224.9   -18,022    -121.2   0         8,622 8,758 um2 cells, 76.5%
 top_grt_5          top    80c25ec (5) global route -256.2   -64,036    -0.7     0         --    65,921 cells without fill
+top_route_5        top    e5feeb8 (6) global route -344.3   -7,543     -45.1    0         --    66,246 cells without fill
+top_route_5        top    e5feeb8 (6) final        -395.8   -22,505    -53.8    0         9,556 8,917 um2 cells, 72.6%
 ================== ====== =========== ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -59,6 +61,12 @@ violations after its two passes.
 (5) As (4), with hold at FF repaired after global routing in a session of
 its own. Setup and hold are read with each corner alone, after its
 repairs; not taken to detailed routing.
+
+(6) As (4), on a band two strap pitches taller (die 534.600 x 400.950 um),
+with the slices' tree set at the top's latest register group and the
+constraints read again on the global routes. Setup and hold are read with
+each corner alone, after the stage's repairs; the final row as in (4). The
+flow then went back to that of (4).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -118,3 +126,7 @@ Records
 * top_grt_5.rst: hold at FF repaired after global routing, which moves the
   miss to setup at SS on the same paths, and uneven layer shares that
   global routing could not meet in time.
+* top_route_5.rst: the top on a taller band, with the slices' clock set at
+  the top's registers, a slow slew repair on the global routes'
+  parasitics, and a detailed route of the taller band that is no better;
+  the flow went back to that of top_route_4.

@@ -24,32 +24,3 @@ set layer_adjustment 0.10
 # this stage does not load: 1,512 buffers went, and hold at SS then read
 # -228.1 ps before its repair (run top_cts_3).
 set route_setup_options {-skip_buffer_removal}
-
-# The port budgets count from the register whose clock arrival is nearest the
-# mean, chosen as the constraints are read. Read before any parasitics, the
-# stage's own report gave -138.4 ps and TNS -1.03 ns at SS where a session
-# reading them after the global routes' parasitics, as signoff does, gave
-# -208.1 ps and -9.65 ns (run top_grt_5), so that setup repair here saw a
-# small part of the miss. The constraints are read again after the slew
-# repair, on the global routes' parasitics, ahead of the setup repair.
-set route_constraints_after_routes 1
-
-# Each report corner is also timed alone on the global routes, as signoff
-# times it: with both loaded, the divided clock cfg_clk takes the slow
-# corner's latency at the fast one.
-set grt_report_corners {SS FF}
-
-# The slices' clock chain (block_clock_net_1 to _13) runs along the band. On
-# the routed top its stages took 42 to 54 ps each at FF against 28 to 34 ps
-# estimated, with about half as much load again from neighbouring wires (run
-# top_route_4). Its nets keep twice the spacing.
-set clock_net_rules {block_clock_net_* 2}
-
-# Slew and load are repaired on the placement's wire estimate. On the global
-# routes' parasitics, each buffer of that repair waited on a pass of the
-# global router over the whole die, and the repair had not ended its first
-# iteration after 30 min with the constraints read after the global route,
-# nor after 12 min with them read before it (run top_route_5, both stopped;
-# the cause was not traced). The setup and hold repairs that follow, and the
-# stage's reports, read the global routes.
-set route_slew_repair_on_placement 1

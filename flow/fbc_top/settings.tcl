@@ -30,15 +30,6 @@ if {[info exists ::env(SLICE_VIEWS_DIR)]} {
 set block_views [list $slice_views/fbc_slice.lef $slice_views/fbc_slice_CORNER.lib]
 
 # Floorplan
-# The band between the slice rows carries every horizontal wire of the top.
-# At the planned 65 um (62.64 um between the rows) M4 was 63 to 74% full
-# across the band's height between x = 80 and 220 um, the detailed route left
-# 4,460 of its 8,622 violations between y = 180 and 200 um, and holding back
-# more of M2 to M4 in global routing did not route in time (runs top_route_4
-# and top_grt_5). The band is two strap pitches taller, 73.44 um between the
-# rows, and the 4:3 die grows with it. The slice's own floorplan keeps the
-# planned band in its area budget (flow/config.tcl).
-set crossbar_band 76.0
 set core_margin 1.08
 set tap_distance 25
 set macro_halo 1.08
@@ -134,19 +125,12 @@ set balance_options {split 1 nested 1 trunk 1}
 set block_tree_port clk
 set block_tree_buffer BUFx12f_ASAP7_75t_R
 set block_tree_spacing 70
-# The slices' flops are set at the top's latest register group on the
-# clock tree's estimate. On the first such tree, with no offset, 1,925
-# slice-to-top paths missed hold at FF before repair (worst -72.7 ps) and
-# 1,180 at SS, while the top-to-slice paths had 23 ps of hold slack at FF at
-# worst (run top_cts_4). An offset of 75 ps then gave 100.8 ps at the tree,
-# since the chain from the west edge came later still, and the routed wires
-# brought the slices about 85 ps later again (169.5 ps after the port
-# registers on u_slice0's link ports), so that the top-to-slice paths missed
-# hold by -121.2 ps at FF (run top_route_4). With no offset the routed gap
-# is expected near the 85 ps that the routed wires add; where the slices'
-# chain comes later than the offset asks, the top's register tree is
-# delayed to meet it.
-set block_tree_offset 0
+# The slices' flops are set 75 ps after the top's latest register group. On
+# the first such tree, with no offset, 1,925 slice-to-top paths missed hold
+# at FF before repair (worst -72.7 ps) and 1,180 at SS, while the same paths
+# had 380 ps of setup slack at the tenth percentile and the top-to-slice paths
+# 23 ps of hold slack at FF at worst (run top_cts_4).
+set block_tree_offset 75
 # After the groups, the divider's clock pin and the test select's clk input
 # are moved up the clk tree, so that the cfg_clk registers arrive with the
 # clk registers.

@@ -565,27 +565,9 @@ proc build_block_clock_tree {port_name pins master spacing} {
 # blocks' insertion delay less the top's own tree. A chain ahead of its first
 # buffer, shared by every block, brings the blocks' mean to the latest group
 # of the top's registers plus the offset, and the group balancing trims what
-# is left. Where the blocks already come later than that, a chain between the
-# clock port and the top's own tree delays every top register instead, so
-# that the blocks' chain, not the offset, no longer sets the gap.
+# is left.
 proc align_block_tree {tree_input clock offset unit_delay master_name {exclude {}}} {
   estimate_parasitics -placement
-  lassign [block_tree_means $clock $exclude] block_mean latest
-  set count [expr {int(round(($latest + $offset - $block_mean) / $unit_delay))}]
-  if {$count > 0} {
-    clock_delay_chain $tree_input $count $master_name
-  } elseif {$count < 0} {
-    register_tree_delay_chain $tree_input [expr {-$count}] $master_name
-  }
-  estimate_parasitics -placement
-  lassign [block_tree_means $clock $exclude] block_after latest_after
-  return [format "blocks at %.1f ps with insertion, latest register group %.1f ps, offset %.1f ps, %d delay buffers on the blocks' tree, %d on the registers' tree, blocks now %.1f ps, latest register group now %.1f ps" \
-    $block_mean $latest $offset [expr {max($count, 0)}] [expr {max(-$count, 0)}] $block_after $latest_after]
-}
-
-# Mean arrival of the blocks' clock pins with their insertion delay, and the
-# latest group of the top's registers, on one clock
-proc block_tree_means {clock exclude} {
   set means [clock_group_means $exclude]
   set block_sum 0.0
   set blocks 0
@@ -602,40 +584,19 @@ proc block_tree_means {clock exclude} {
   if {$blocks == 0} {
     stage_error "no block on the $clock tree"
   }
-  list [expr {$block_sum / $blocks}] $latest
-}
-
-# A chain of count buffers between the clock port's net and every load on it
-# but the blocks' tree, placed at the blocks' tree's first buffer beside the
-# port: it delays the top's whole register tree.
-proc register_tree_delay_chain {tree_input count master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set net [$tree_input getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $tree_input && [$iterm isInputSignal]} {
-      lappend loads $iterm
+  set block_mean [expr {$block_sum / $blocks}]
+  set count [expr {int(round(($latest + $offset - $block_mean) / $unit_delay))}]
+  if {$count > 0} {
+    clock_delay_chain $tree_input $count $master_name
+  }
+  estimate_parasitics -placement
+  set after [clock_group_means $exclude]
+  set block_sum 0.0
+  dict for {head mean} $after {
+    if {[[[$head getInst] getMaster] isBlock]} {
+      set block_sum [expr {$block_sum + $mean}]
     }
   }
-  if {$loads eq {}} {
-    stage_error "no register tree on [$net getName] besides the blocks' tree"
-  }
-  set box [[$tree_input getInst] getBBox]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  for {set k 0} {$k < $count} {incr k} {
-    set index [incr ::clock_delay_index]
-    set buffer [odb::dbInst_create $block $master register_tree_delay_$index]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block register_tree_delay_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  foreach iterm $loads {
-    $iterm connect $net
-  }
+  return [format "blocks at %.1f ps with insertion, latest register group %.1f ps, offset %.1f ps, %d delay buffers, blocks now %.1f ps" \
+    $block_mean $latest $offset [expr {max($count, 0)}] [expr {$block_sum / $blocks}]]
 }

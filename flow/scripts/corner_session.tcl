@@ -4,8 +4,7 @@
 # the database read and written (none for reports only), and the stage. At
 # cts the session times on placement parasitics, and with a database to write
 # it repairs hold and legalizes; at final it reads the level's SPEF and only
-# reports; at grt it times on the global routes kept in the database. The
-# reports carry the stage and corner in their names.
+# reports. The reports carry the stage and corner in their names.
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scripts/sdc.tcl
 source $flow_dir/scripts/corners.tcl
@@ -25,15 +24,6 @@ switch -- $stage_name {
   cts {
     set_wire_rc -clock -layer $clock_estimate_layer
     estimate_parasitics -placement
-  }
-  grt {
-    if {[file exists $flow_dir/$level/routing.tcl]} {
-      source $flow_dir/$level/routing.tcl
-    }
-    source $flow_dir/scripts/grt_layers.tcl
-    set_wire_rc -clock -layer $clock_estimate_layer
-    global_routing_layers
-    estimate_parasitics -global_routing
   }
   final {
     read_spef $out_dir/7_final.spef
