@@ -33,6 +33,23 @@ The bump model (signoff/fbc_top.bumps.toml) was written again by
 flow/fbc_top/bumps.tcl from the new power grid: still 12 x 9 bumps at a
 43.2 um pitch, at new places.
 
+The slice
+---------
+
+The slice was not changed. While the top was placed, ``make bumps
+THREADS=4`` was started, and since the stage stamps hold the thread count,
+make rebuilt the slice's placement, clock tree and global route at four
+threads and began its detailed route, which was stopped. The three stages
+were then built again by make at eight threads. The instances, masters,
+places and orientations of that global route equal those of the routed
+slice database (a dump of each, compared line by line), and the clock tree
+database is byte-identical to the one recorded before (its SHA-256). The
+stamps of the later stages were written by make's stamp rule on the kept
+routed slice, so that it and its views stand, as in ``top_route_4``. Each
+later change to a shared script that the slice reads but whose commands
+for the slice stay the same (grt.tcl, clock_balance.tcl) was taken up the
+same way.
+
 Floorplan and placement
 -----------------------
 
@@ -234,9 +251,17 @@ What it decided:
 * The band's violations come from the placed cells' pin access and local
   wiring in the band's lower half, not from a lack of horizontal tracks:
   the next try spreads the band's cells over its height.
-* The slew repair on the global routes' parasitics becomes very slow on
-  this floorplan, and the placement estimate in its place leaves hundreds
-  of slew misses: neither is a way forward as it stands.
+* The slew repair on the global routes' parasitics becomes very slow with
+  this run's changes, and the placement estimate in its place leaves
+  hundreds of slew misses: neither is a way forward as it stands. A
+  scratch run from ``top_route_4``'s placement with only the clock change
+  (the slices set at the latest group, four delay stages ahead of the
+  top's tree, the flow of ``top_route_4`` otherwise, six threads; at its
+  clock tree the slices came at 882.8 ps against the latest group's 910.3
+  ps, with setup -343.7 ps, TNS -43.51 ns at SS and hold +8.3 ps at FF)
+  showed the same: the slew repair on the global routes had not ended after 15
+  min, with the same stack. So the slowness comes with the clock change,
+  not with the taller band; which net it dwells on was not found.
 * Setting the slices at the top's latest register group takes the worst
   FF hold from -121.2 to -53.8 ps and moves it to the slice-to-top paths.
 
@@ -249,11 +274,43 @@ placement (flow/scripts/render.py, the placement stage's picture):
 .. image:: top_route_5_place.png
    :width: 360
 
+Scratch placements on the restored floorplan
+--------------------------------------------
+
+After the flow went back, the placement stage was run twice in scratch
+sessions from ``top_route_4``'s power grid database (3_pdn.odb), at three
+threads, with the flow's scripts copied outside the repository and one
+setting changed in each; a scratch script then summed the placed cell area
+in each half of the band (y = 163.62 to 194.94 and 194.94 to 226.26 um) and
+in 20 by 10.44 um bins. Neither was taken further:
+
+=============================== ============== ============== ========== ============
+Placement                       lower half     upper half     densest    setup at SS
+                                (um2)          (um2)          bin        (placed)
+=============================== ============== ============== ========== ============
+``top_route_4`` (density 0.35)  3,821          1,609          0.36       -97.2 ps
+routability-driven, 0.35        3,889          1,564          0.35       -19.4 ps
+density 0.25                    3,245          2,218          0.27       -152.5 ps
+=============================== ============== ============== ========== ============
+
+The routability-driven placer inflated the cells by 1.9% and left the
+spread as it was, since its congestion estimate sees no overflow in the
+band. A density of 0.25 moves about a sixth of the band's cell area to the
+upper half. The band's densest bins stand at the target density in every
+case, so the cells' own density is not high; of the route violations in
+the 40 um above the lower row, 30% lie within 15 um of a channel's mouth,
+which hold 24% of its width, and the densest 10 um columns are those of
+x = 80 to 180 um in both runs. The cells in the band's lower half there
+are mostly u_axi0's (434 of 980 um2) and top-level buffers (354 um2), with
+u_tile0, u_tile1 and u_xbar at 57 to 67 um2 each (``top_route_4``'s
+placement); the dense block on the right was not broken down.
+
 Not checked
 -----------
 
 No sign-off run, flat timing, port skew, scan shift or clock-slew check was
-made on this build. The split of the setup loss between the slew misses,
+made on this build. The scratch run of the clock change alone was stopped
+in its global-route stage, so its timing on the global routes is not known. The split of the setup loss between the slew misses,
 the clock changes and the constraints read on the global routes was not
 measured, nor the routed delay of the slices' clock chain under its
 spacing rule.
