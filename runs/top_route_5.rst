@@ -1,5 +1,5 @@
 Top route 5: a taller band, the slices' clock set at the top's registers
-=======================================================================
+========================================================================
 
 The top rebuilt from its floorplan with the flow of commit e5feeb8 (RTL
 86bb10c, slices of ``slice_route_4``), at eight threads through make:
