@@ -301,7 +301,12 @@ module fbc_axi_wr (
   reg        first_taken_q;
   reg        stage_valid_q;
   reg        stage_last_q;
-  wire       w_take;
+  wire       w_take_ready;
+  wire       w_take_stall;
+  wire       first_taken_next;
+
+  wire first_taken_ready = w_take_ready & ~stage_last_q;
+  wire first_taken_stall = w_take_stall & ~stage_last_q;
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
@@ -309,7 +314,7 @@ module fbc_axi_wr (
       first_taken_q <= 1'b0;
     end else begin
       unstarted_q   <= unstarted_q + {2'd0, issue} - {2'd0, first_taken_q};
-      first_taken_q <= w_take & ~stage_last_q;
+      first_taken_q <= first_taken_next;
     end
   end
 
@@ -325,26 +330,34 @@ module fbc_axi_wr (
   wire chunk_held = quiesce_q & newest_first_staged;
 
   // W stage register
-  // wready reaches the band only through w_take, into this stage's load
-  // enable, stage_valid_q, stage_load_q and first_taken_q.
+  // wready reaches the band only into this stage's load enable,
+  // stage_valid_q, stage_load_q and first_taken_q. It arrives 470 ps into
+  // the cycle, and the load enable goes to a clock gate, whose clock comes
+  // ahead of the registers' (design review R18). Each signal that wready
+  // decides is therefore written as its two values, with wready high and
+  // low, each from registers alone, and u_w_select picks one by wready.
   reg  [255:0] stage_data_q;
   reg  [31:0]  stage_strb_q;
 
-  wire stage_free = ~stage_valid_q | w_take;
-  wire stage_load = stage_free & next_ready;
+  wire stage_load_ready = (~stage_valid_q | w_take_ready) & next_ready;
+  wire stage_load_stall = (~stage_valid_q | w_take_stall) & next_ready;
+  wire stage_valid_ready = (stage_valid_q & ~w_take_ready) | next_ready;
+  wire stage_valid_stall = (stage_valid_q & ~w_take_stall) | next_ready;
+  wire stage_load;
+  wire stage_valid_next;
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
       stage_valid_q <= 1'b0;
       stage_load_q  <= 1'b0;
     end else begin
-      stage_valid_q <= (stage_valid_q & ~w_take) | next_ready;
+      stage_valid_q <= stage_valid_next;
       stage_load_q  <= stage_load;
     end
   end
 
   // stage_last_q is read only while stage_valid_q is set, so it needs no
-  // reset and loads with the data, which keeps w_take at its clock gate.
+  // reset and loads with the data, behind the same clock gate.
   always @(posedge clk) begin
     if (stage_load) begin
       stage_data_q <= beat_mux;
@@ -373,7 +386,28 @@ module fbc_axi_wr (
   wire w_port_free = ~wvalid_q | axi_wready;
   wire w_shown = w_offer & reset_n_q;
 
-  assign w_take = w_port_free & w_offer;
+  // The port takes the offered beat when it is free: with wready high it is
+  // always free, with wready low only while it shows no beat.
+  assign w_take_ready = w_offer;
+  assign w_take_stall = w_offer & ~wvalid_q;
+
+  wire wvalid_ready = w_offer;
+  wire wvalid_stall = wvalid_q | w_offer;
+  wire w_stage_valid_ready = (w_stage_valid_q & ~w_take_ready) | next_ready;
+  wire w_stage_valid_stall = (w_stage_valid_q & ~w_take_stall) | next_ready;
+  wire wvalid_next;
+  wire w_stage_valid_next;
+  wire w_taken_next;
+
+  fbc_ready_select #(.WIDTH(6)) u_w_select (
+    .ready        (axi_wready),
+    .when_ready   ({first_taken_ready, stage_load_ready, stage_valid_ready,
+                    wvalid_ready, w_stage_valid_ready, w_take_ready}),
+    .when_stalled ({first_taken_stall, stage_load_stall, stage_valid_stall,
+                    wvalid_stall, w_stage_valid_stall, w_take_stall}),
+    .selected     ({first_taken_next, stage_load, stage_valid_next,
+                    wvalid_next, w_stage_valid_next, w_taken_next})
+  );
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
@@ -382,10 +416,10 @@ module fbc_axi_wr (
       w_release_q     <= 1'b0;
       w_taken_q       <= 1'b0;
     end else begin
-      wvalid_q        <= (wvalid_q & ~axi_wready) | w_offer;
-      w_stage_valid_q <= (w_stage_valid_q & ~w_take) | next_ready;
+      wvalid_q        <= wvalid_next;
+      w_stage_valid_q <= w_stage_valid_next;
       w_release_q     <= stage_valid_q & ~newest_first_staged;
-      w_taken_q       <= w_take;
+      w_taken_q       <= w_taken_next;
     end
   end
 
@@ -416,7 +450,27 @@ module fbc_axi_wr (
 
   wire aw_offer = aw_port_stage_valid_q & (~quiesce_q | aw_release_q);
   wire aw_port_free = ~awvalid_q | axi_awready;
-  wire aw_take = aw_port_free & aw_offer;
+
+  // As for W, each signal that awready decides is written as its two values,
+  // with awready high and low, and u_aw_select picks one by awready.
+  wire aw_take_ready = aw_offer;
+  wire aw_take_stall = aw_offer & ~awvalid_q;
+  wire aw_stage_valid_ready = issue | (aw_stage_valid_q & ~aw_take_ready);
+  wire aw_stage_valid_stall = issue | (aw_stage_valid_q & ~aw_take_stall);
+  wire aw_port_stage_valid_ready = issue | (aw_port_stage_valid_q & ~aw_take_ready);
+  wire aw_port_stage_valid_stall = issue | (aw_port_stage_valid_q & ~aw_take_stall);
+  wire awvalid_ready = aw_offer;
+  wire awvalid_stall = awvalid_q | aw_offer;
+  wire aw_stage_valid_next;
+  wire aw_port_stage_valid_next;
+  wire awvalid_next;
+
+  fbc_ready_select #(.WIDTH(3)) u_aw_select (
+    .ready        (axi_awready),
+    .when_ready   ({aw_stage_valid_ready, aw_port_stage_valid_ready, awvalid_ready}),
+    .when_stalled ({aw_stage_valid_stall, aw_port_stage_valid_stall, awvalid_stall}),
+    .selected     ({aw_stage_valid_next, aw_port_stage_valid_next, awvalid_next})
+  );
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
@@ -425,10 +479,10 @@ module fbc_axi_wr (
       aw_release_q          <= 1'b0;
       awvalid_q             <= 1'b0;
     end else begin
-      aw_stage_valid_q      <= issue | (aw_stage_valid_q & ~aw_take);
-      aw_port_stage_valid_q <= issue | (aw_port_stage_valid_q & ~aw_take);
+      aw_stage_valid_q      <= aw_stage_valid_next;
+      aw_port_stage_valid_q <= aw_port_stage_valid_next;
       aw_release_q          <= none_unstarted & ~issue;
-      awvalid_q             <= (awvalid_q & ~axi_awready) | aw_offer;
+      awvalid_q             <= awvalid_next;
     end
   end
 
