@@ -11,8 +11,12 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Synthesis
 set clock_period_ps 943
 set synth_black_boxes {fbc_slice}
+# fbc_ready_select is kept apart so that ABC cannot fold the AXI ready pins
+# back into the logic that computes both next states: mapped with the rest of
+# the engine, wready still passed five gates to the stage register's clock
+# gate, through the port's shared free signal.
 set synth_keep_modules {
-  fbc_tile_rx fbc_link_xbar fbc_axi_wr fbc_lookup_router fbc_regs fbc_reset_ctrl
+  fbc_tile_rx fbc_link_xbar fbc_axi_wr fbc_ready_select fbc_lookup_router fbc_regs fbc_reset_ctrl
 }
 set clock_gate_min_flops 8
 set abc_load_ff 3.9
@@ -51,6 +55,16 @@ set pins_west_above {
 # The M8 pitch is the slice's M6 strap pitch, and the rows sit a whole number
 # of pitches apart, so that every M8 strap over a slice lies on one of its pins.
 set strap_pitch 5.4
+# M5 straps feed the rails of the top's own cells, VDD and VSS side by side
+# every 10.8 um, twice the M8 pitch. Each strap takes a via stack from every
+# rail of its net, whose M3 and M4 pads break the tracks beside the rails,
+# and one from every M8 strap of its net, whose M6 pads cut the horizontal
+# tracks. At a 5.4 um pitch 2,873 of the detailed route's 8,622 violations
+# lay on VDD or VSS, mostly M3 and M4 spacing and shorts within 0.3 um of a
+# strap, and a third of the band's signal violations within 0.54 um of one,
+# while the band's own static drop was 1.4 mV on VDD and 3.4 mV on VSS
+# against 7.4 and 9.1 mV inside the slices (run top_route_4).
+set m5_strap_pitch 10.8
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
@@ -69,8 +83,13 @@ set clock_layers M4-M7
 # target density of 0.60 the placer packed them at 50 to 70% into the 28 um
 # of the band next to the lower row's pins and left the upper half of the
 # band at 2 to 10%, and detailed routing left 10,408 violations in that
-# strip (run top_route_1). A lower target spreads them over the band.
-set place_density 0.35
+# strip (run top_route_1). A lower target spreads them over the band. At
+# 0.35 the band's lower half still held 3,697 um2 of cells against 1,720 in
+# its upper half, and its densest 20 x 10.44 um bins 34%; at 0.25 the halves
+# held 3,245 and 2,218 um2, the densest bins 26%, and the worst functional
+# placed slack went from -64.1 to -11.0 ps (scratch placements of one
+# netlist, run top_route_6).
+set place_density 0.25
 set cell_padding 1
 
 # Clock tree
