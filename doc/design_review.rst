@@ -187,7 +187,11 @@ and medium where a margin or a rate is lost.
        port registers load only from them. The ready pins reach the band in
        one direction only, into the stage loads, and each engine keeps its
        own registered copies of the core reset and of quiesce. Each tile
-       port has a head register in the band.
+       port has a head register in the band. Each next state that a ready
+       pin decides is computed for both values of the pin from registers,
+       and fbc_ready_select, kept apart in synthesis, picks one by the pin,
+       so that the pin passes one multiplexer to each register and to the W
+       stage's clock gate (commit c19e839).
      - Placed timing of the top (runs ``top_place_2`` to ``top_place_6``);
        after global routing on the clock tree of run ``top_cts_4`` the AXI
        stage registers miss by up to 170 ps at SS, and the enables of two
@@ -196,7 +200,13 @@ and medium where a margin or a rate is lost.
        138 ps and the stage registers by up to 25 ps (run ``top_route_3``).
        On the routed top, with its route violations open, the gates miss by
        up to 225 ps and the stage registers by up to 124 ps at SS (run
-       ``top_route_4``); those misses are open
+       ``top_route_4``). With the ready select (commit c19e839), the gate
+       enable's slack from ``axi0_wready`` on the synthesized netlist rose
+       from 266.5 to 356.4 ps, and on the routed top the gates miss by up
+       to 168.2 ps at SS, behind two hold cells on the ready input that the
+       FF hold repair needs while the engines' registers are clocked after
+       the port budget's reference at FF (run ``top_route_6``, review R20);
+       those misses are open
    * - R19
      - The AXI write strobes were unknown from power-up until each port's
        first W beat.
@@ -223,11 +233,16 @@ and medium where a margin or a rate is lost.
        routed top's worst FF hold from -121.2 to -53.8 ps, now on a
        slice-to-top path, but that run also changed the band and the slew
        repair and lost setup, so the flow went back (run ``top_route_5``).
+       On the routed top of run ``top_route_6`` the worst FF hold is -67.6
+       ps, and the AXI engines' registers are clocked 136 ps before the
+       port budget's reference at SS and 85 ps after it at FF, so the
+       groups' order changes with the corner and FF hold cells on the
+       inputs cost SS setup.
      - The clock tree stage's report of the slices' tree, quoted in
        runs/top_grt_5.rst; port skew and flat timing on the routed levels
        (run ``top_route_4``); hold repair at FF after global routing (run
-       ``top_grt_5``), and the tree set at the latest group (run
-       ``top_route_5``); open in
+       ``top_grt_5``), the tree set at the latest group (run
+       ``top_route_5``), and the routed top of run ``top_route_6``; open in
        signoff/pending (``fbc_top:slack``, ``fbc_top:clocks``,
        ``port_skew``, ``flat_timing``)
    * - R21
@@ -237,13 +252,18 @@ and medium where a margin or a rate is lost.
        8,622 violations between y = 180 and 200 um; holding back more of M2
        to M4 in global routing did not route in time.
      - high
-     - None yet. A band two strap pitches taller (73.44 um, die 534.600 x
-       400.950 um) left 9,556 violations after the same two passes, again in
-       the band's lower half (y = 160 to 200 um), on M2 to M4, where the
-       placer packs the top's cells against the lower row and leaves the
-       upper half almost empty; so the band keeps its height, and the next
-       fix spreads the band's cells over its height.
+     - Not yet fixed. A band two strap pitches taller (73.44 um, die
+       534.600 x 400.950 um) left 9,556 violations after the same two
+       passes, again in the band's lower half (y = 160 to 200 um), on M2 to
+       M4, so the band keeps its height. A third of the violations lay on
+       VDD or VSS at the M5 straps' via stacks, whose M3 and M4 pads break
+       the tracks beside every rail: the top's M5 straps now stand every
+       10.8 um instead of 5.4 um, and placement aims at a density of 0.25,
+       which spreads the band's cells over its height. The route then left
+       6,425 violations, 1,676 of them on VDD or VSS, still mostly between
+       y = 180 and 200 um and x = 120 and 200 um, where u_axi0's cells and
+       the top's buffers stand at about 31% density.
      - Global and detailed routing of the top (runs ``top_route_4``,
-       ``top_grt_5`` and ``top_route_5``); open in signoff/pending
-       (``fbc_top:routing``, ``fbc_top:drc``, ``fbc_top:lvs``) while the
-       route has violations
+       ``top_grt_5``, ``top_route_5`` and ``top_route_6``); open in
+       signoff/pending (``fbc_top:routing``, ``fbc_top:drc``,
+       ``fbc_top:lvs``) while the route has violations

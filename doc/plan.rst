@@ -154,6 +154,7 @@ Unit                             Job
 ``fbc_tile_rx`` (two)            Port registers, framing check, slice decode
 ``fbc_link_xbar``                Whole superblocks to the eight links, credits, arbitration
 ``fbc_axi_wr`` (two)             Chunk buffers, round-robin bursts, responses by ID, drain
+``fbc_ready_select`` (four)      Next state picked by an AXI ready pin, kept apart in synthesis
 ``fbc_lookup_router``            Fixed-latency lookup pipeline, reserved cycle, gather
 ``fbc_regs``                     AXI4-Lite register file on ``cfg_clk``
 ``fbc_clock_div``                Divider with its test-mode bypass and forwarded clock
@@ -360,7 +361,9 @@ and the upper row at y = 226.26 um, so the crossbar band between them is
 62.64 um tall, and the rows are 216 um apart, exactly 40 pitches of the
 5.4 um M8 strap pitch (review R7). A band two pitches taller was tried and
 routed no better, since the violations come from the cells packed in the
-band's lower half, not from its height (run ``top_route_5``, review R21). The fakeram_256x128 stands upright against
+band's lower half, not from its height (run ``top_route_5``, review R21);
+M5 straps at twice the pitch and a lower placement density then took a
+quarter of the violations away (run ``top_route_6``). The fakeram_256x128 stands upright against
 the slice's east edge, and the staging and tag SRAMs sit next to the link
 edge, with every SRAM's pin edge facing the logic.
 
@@ -370,8 +373,11 @@ channels leave free (7,023 um2 of 42,334 um2 at global placement, run
 of 0.60 it packed them at 50 to 70% into the lower 28 um of the band, beside
 the lower row's link pins and the south edge's wires, and left the upper
 half of the band at 2 to 10%. Detailed routing then failed in that strip
-(runs/top_route_1.rst). The top is therefore placed at a target density of
-0.35, which leaves no 40 by 8 um patch of the band above 36%. The channels
+(runs/top_route_1.rst). The top was therefore placed at a target density
+of 0.35, which left no 40 by 8 um patch of the band above 36%, and is now
+placed at 0.25, which moves about a sixth of the band's cell area into its
+upper half and leaves no 20 by 10.44 um bin above 26% (run
+``top_route_6``). The channels
 carry wires and repeaters only: soft placement blockages over them keep the
 global placer out, while repair can still put buffers there.
 
@@ -408,7 +414,12 @@ only power. The slice grid is M1 and M2 rails with M5 and M6 straps, and its
 supply pins are its M6 straps, placed symmetrically about the slice's
 horizontal centre line so that R0 and MX copies put their straps at the same
 heights relative to their rows. The top grid is an M8 and M9 mesh over the
-die. M6 and M8 both run horizontally, so the M8 strap pitch divides the
+die, with M1 and M2 rails for the top's own cells fed from M5 straps, VDD
+and VSS side by side every 10.8 um. At 5.4 um the straps' via stacks, with
+their M3 and M4 pads beside every rail, took a third of the band's route
+violations (run ``top_route_4``); at 10.8 um the south strip of port
+registers drops 2.246% on VSS, over the top's 2% (run ``top_route_6``), so
+the strip needs the closer pitch back while the band keeps the wider one. M6 and M8 both run horizontally, so the M8 strap pitch divides the
 vertical offset between the two slice rows, and the slice's M6 pin straps sit
 on that pitch. Over each slice, M7 straps 0.544 um wide, VDD and VSS in turn
 every 5.4 um, join the M8 straps above to the M6 pins below. A direct V6 and
@@ -490,7 +501,11 @@ database gives the same SPEF and the slice views stamped on it hold.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 86bb10c, the last change that a run called for
-(the AXI engines' band stage registers, run ``top_place_6``). A later change
-to rtl/ needs a reason from a report, a review row or a failing test, named
-in its commit message.
+The RTL was frozen at commit 86bb10c (the AXI engines' band stage
+registers, run ``top_place_6``). A later change to rtl/ needs a reason from
+a report, a review row or a failing test, named in its commit message. One
+such change followed: at commit c19e839 each next state that an AXI ready
+pin decides is computed for both values of the pin and picked by it in
+fbc_ready_select, since the routed top's worst setup path at every corner
+ran from ``axi0_wready`` into the W stage's clock gate (run
+``top_route_4``, review R18). The RTL is frozen at commit c19e839.

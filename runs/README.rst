@@ -40,6 +40,9 @@ top_route_4        top    77152f8 (4) final        -224.9   -18,022    -121.2   
 top_grt_5          top    80c25ec (5) global route -256.2   -64,036    -0.7     0         --    65,921 cells without fill
 top_route_5        top    e5feeb8 (6) global route -344.3   -7,543     -45.1    0         --    66,246 cells without fill
 top_route_5        top    e5feeb8 (6) final        -395.8   -22,505    -53.8    0         9,556 8,917 um2 cells, 72.6%
+top_route_6        top    f0d5d93 (7) placement    -129.3   -148       +14.1    --        --    7,159 um2 cells, 75.7%
+top_route_6        top    f0d5d93 (7) global route -175.5   -6,369     -69.5    0         --    65,333 cells without fill
+top_route_6        top    f0d5d93 (7) final        -168.2   -20,623    -67.6    0         6,425 8,915 um2 cells, 76.6%
 ================== ====== =========== ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -67,6 +70,13 @@ with the slices' tree set at the top's latest register group and the
 constraints read again on the global routes. Setup and hold are read with
 each corner alone, after the stage's repairs; the final row as in (4). The
 flow then went back to that of (4).
+
+(7) Flow commit; the RTL is that of c19e839 (the AXI ready select), and
+the slices are those of (4). Built by make, with the top's M5 straps every
+10.8 um and a placement density of 0.25. The placement row's WNS is a scan
+hop that the functional mode holds off (-11.0 ps on functional paths); the
+global-route row gives the stage's SS report, hold at SS; the final row as
+in (4).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -130,3 +140,8 @@ Records
   the top's registers, a slow slew repair on the global routes'
   parasitics, and a detailed route of the taller band that is no better;
   the flow went back to that of top_route_4.
+* top_route_6.rst: the AXI ready select (RTL c19e839), M5 straps every
+  10.8 um and a placement density of 0.25: 6,425 route violations against
+  8,622, better setup, hold and port skew on the routed top, and a new VSS
+  drop miss in the south strip; the whole sign-off of both levels and the
+  project's own checks.

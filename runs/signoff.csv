@@ -25,16 +25,16 @@ fbc_top,bench_raw_compression_ratio,0.985
 fbc_top,bench_raw_tile_bytes_per_cycle,50.83
 fbc_top,bench_stall_tile_bytes_per_cycle,64
 fbc_top,bench_tile_bytes_per_cycle,64
-fbc_top,cell_area_um2,8320.56
+fbc_top,cell_area_um2,8477.26
 fbc_top,core_area_um2,201274
 fbc_top,die_area_um2,203237
 fbc_top,excepted_endpoints,12
 fbc_top,exceptions,8
-fbc_top,hold_slack_ns,-0.121206
+fbc_top,hold_slack_ns,-0.067574
 fbc_top,max_delays_ns,0.943
 fbc_top,period_ns,0.943
-fbc_top,power_mw,207.058
-fbc_top,setup_slack_ns,-0.224873
-fbc_top,synth_cells,30456
-fbc_top,timed_endpoints,52886
-fbc_top,wire_length_um,1.46243e+06
+fbc_top,power_mw,207.704
+fbc_top,setup_slack_ns,-0.168166
+fbc_top,synth_cells,30564
+fbc_top,timed_endpoints,52888
+fbc_top,wire_length_um,1.5105e+06
