@@ -262,7 +262,15 @@ and medium where a margin or a rate is lost.
        which spreads the band's cells over its height. The route then left
        6,425 violations, 1,676 of them on VDD or VSS, still mostly between
        y = 180 and 200 um and x = 120 and 200 um, where u_axi0's cells and
-       the top's buffers stand at about 31% density.
+       the top's buffers stand at about 31% density. The sparser straps
+       raise the south strip's VSS drop to 2.246% against the top's 2%, and
+       the M6 pads of the straps' via stacks to M8 still break M6.W.2 (1,072
+       markers), so the strip needs its 5.4 um straps back and those stacks
+       a via array within the rule: a scratch power grid stage with the M5
+       to M8 connection held to six cut rows (``add_pdn_connect -max_rows
+       6``) left no M6 pad taller than 0.444 um, against 5,886 taller than
+       640 nm across the die, with every supply shape connected; it was not
+       built further.
      - Global and detailed routing of the top (runs ``top_route_4``,
        ``top_grt_5``, ``top_route_5`` and ``top_route_6``); open in
        signoff/pending (``fbc_top:routing``, ``fbc_top:drc``,
