@@ -5,10 +5,9 @@
 # slice_route_4 took 446 hold buffers for a 0.2 ps miss.
 set eco_repair_hold_margin 10
 
-# The segment fault of run slice_route_4 did not come back in five sessions
-# on its routed database, at three, six and eight threads. A round on it repaired
-# 12 hold endpoints with 12 buffers and was stopped in the first pass of
-# detailed routing (17.3 GB, 340 violations at 30%) to free memory, so no
-# round has yet been seen to route clean. Until one has, the rounds stay
-# held back and the routed database goes on to final as it is.
-set eco_rounds 0
+# One round repairs setup at SS by sizing. On the routed slice of run
+# slice_route_6 it resized 36 cells and added 4, rerouted 535 nets in 52
+# minutes at six threads (20 GB) and took SS setup from -21.7 to +29.7 ps,
+# with hold +23.9, +17.0 and +11.3 ps at SS, TT and FF and no routing
+# violation left.
+set eco_rounds 1

@@ -340,7 +340,11 @@ proc repair_round {} {
   }
   set neighbours [neighbour_cells $block [dict keys $changed] $neighbour_reach]
   set rerouted [destroy_wires $block $nets $changed $neighbours]
-  global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion_$tag.rpt
+  # Incremental global routing stops with GRT-0116 where the routed wires
+  # already fill a region, although the detailed router clears it: the round
+  # on the slice of run slice_route_6 overflowed there and then routed clean.
+  # The round still stops on any violation that detailed routing leaves.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/eco_congestion_$tag.rpt
 
   # Detailed routing, filler and supplies
   # A pin that still has no access point stops detailed routing with
@@ -379,7 +383,9 @@ proc repair_round {} {
   }
   filler_placement [concat $decap_cells $fill_cells]
   global_connect
-  set violations [check_placement -verbose -report_file_name $out_dir/reports/eco_violations_$tag.rpt]
+  # check_placement returns nothing and stops the session on a violation
+  check_placement -verbose -report_file_name $out_dir/reports/eco_violations_$tag.rpt
+  set violations 0
 
   write_lines $::env(ECO_RESULT) [list \
     "round $tag at [join $corners {, }]: [join $misses {, }]" \
