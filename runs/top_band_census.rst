@@ -14,8 +14,7 @@ detailed route's own wires after its two passes) and the router's
 violation report (reports/route_drc.rpt) of ``top_route_8``, in one
 ``openroad -python`` session of 44 s and 0.5 GB::
 
-    TOP_BUILD=/var/cache/slamet-fbc/build/fbc_top OUT_DIR=build/census \
-        openroad -python -no_init -exit scripts/band_census.py
+    openroad -python -no_init -exit scripts/band_census.py
 
 Every horizontal wire piece inside the band that spans a vertical cut is
 counted at that cut, once per layer and once per net. A track counts as
