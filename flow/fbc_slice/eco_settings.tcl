@@ -11,3 +11,13 @@ set eco_repair_hold_margin 10
 # with hold +23.9, +17.0 and +11.3 ps at SS, TT and FF and no routing
 # violation left.
 set eco_rounds 1
+
+# Clock sinks
+# Detailed routing stretched the leaf of u_link_rx.g_level[4].g_node[10]:
+# three of its port registers stood 58 to 60 ps after the port registers'
+# mean at SS, where the next was 17 ps after it, and one register on the
+# branch above the leaf had a 77.5 ps clock edge at SS (63.4 ps at TT), on
+# the routed slice of run slice_route_6.
+set eco_port_register_late 40
+set eco_clock_pin_slew 65
+set eco_clock_sink_buffer BUFx4_ASAP7_75t_R

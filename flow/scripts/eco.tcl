@@ -17,6 +17,7 @@ if {[file exists $flow_dir/$level/eco_settings.tcl]} {
   source $flow_dir/$level/eco_settings.tcl
 }
 source $flow_dir/scripts/grt_layers.tcl
+source $flow_dir/scripts/clock_balance.tcl
 
 set eco_dir $out_dir/eco
 file mkdir $eco_dir $out_dir/logs
@@ -239,6 +240,91 @@ proc destroy_wires {block nets changed neighbours} {
   return $count
 }
 
+# Clock sinks
+# Detailed routing can stretch a leaf of the tree, so that a few port
+# registers stand late against the others or a clock pin's edge slows past
+# the limit. A level may set eco_port_register_late and eco_clock_pin_slew
+# (ps, read at the slowest corner of the round). Late port registers move
+# to a buffer of their own driven from the net ahead of their leaf buffer,
+# which takes the leaf's load off their path, and a slow clock pin to a
+# buffer of its own on the same net. Each group gets one buffer
+# (eco_clock_sink_buffer) at the centre of its pins.
+proc clock_sink_groups {} {
+  global eco_port_register_late eco_clock_pin_slew
+  set groups [dict create]
+  set moved [dict create]
+  if {[info exists eco_port_register_late]} {
+    set pins [port_register_clock_pins]
+    set sum 0.0
+    dict for {iterm pin} $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / max(1, [dict size $pins])}]
+    dict for {iterm pin} $pins {
+      if {[get_property $pin arrival_max_rise] - $mean <= $eco_port_register_late} continue
+      set driver [clock_sink_driver [$iterm getNet]]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set source [[[$driver getInst] findITerm A] getNet]
+      dict lappend groups "late [$source getName] [[$driver getInst] getName]" $iterm
+      dict set moved $iterm 1
+    }
+  }
+  if {[info exists eco_clock_pin_slew]} {
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $eco_clock_pin_slew} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $moved $iterm]} continue
+      dict lappend groups "slew [[$iterm getNet] getName]" $iterm
+    }
+  }
+  return $groups
+}
+
+proc clock_sink_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc move_clock_sinks {groups} {
+  global eco_clock_sink_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco_clock_sink_buffer]
+  set lines {}
+  set index 0
+  dict for {key iterms} $groups {
+    set source [$block findNet [lindex $key 1]]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $iterms]
+    while {[$block findInst eco_clock_sink_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_clock_sink_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend lines "  $name: [lindex $key 0] on [$source getName], $count clock pins"
+  }
+  return $lines
+}
+
 # One round of repair, placement and routing
 # The cells and nets are recorded first. Cells that the repair left alone
 # are LOCKED while the new and resized cells are legalized around them, and
@@ -259,6 +345,10 @@ proc repair_round {} {
 
   set figures [corner_figures $corners]
   set misses [corner_misses $figures]
+  set sink_groups [clock_sink_groups]
+  if {[dict size $sink_groups]} {
+    lappend misses "clock sinks"
+  }
   if {$misses eq ""} {
     write_lines $::env(ECO_RESULT) [list "round $tag: no miss at [join $corners {, }]"]
     return
@@ -286,6 +376,7 @@ proc repair_round {} {
   set_dont_use $dont_use_cells
   remove_fillers
   global_route -start_incremental
+  set sink_lines [move_clock_sinks $sink_groups]
   # A round repairs only the kind of miss that it has, and setup only by
   # sizes, Vt and pin swaps. Rebuffering on the routed slice builds its trees
   # from the global routes and stopped on a net whose routes reached one pin
@@ -391,6 +482,7 @@ proc repair_round {} {
     "round $tag at [join $corners {, }]: [join $misses {, }]" \
     "  cells added      $added" \
     "  cells resized    $resized" \
+    "  clock sink buffers [dict size $sink_groups]" {*}$sink_lines \
     "  nets rerouted    $rerouted" \
     "  routing DRC violations $drc_count" \
     "  placement violations   $violations"]
@@ -468,10 +560,15 @@ if {$apart_corners eq ""} {
   read_parasitics $main_corners $eco_dir/route.spef
   read_func_constraints
   set before [corner_figures $main_corners]
+  set sink_groups [clock_sink_groups]
 } else {
   set before [time_corners $out_dir/6_route.odb $eco_dir/route.spef before]
+  set sink_groups {}
 }
 set misses [corner_misses $before]
+if {[dict size $sink_groups]} {
+  lappend misses "clock sinks ([dict size $sink_groups] groups)"
+}
 
 set summary [list \
   [format "margins  setup %.1f ps, hold %.1f ps (a miss is a slack below them)" $eco_setup_margin $eco_hold_margin] \
