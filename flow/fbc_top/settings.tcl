@@ -144,6 +144,13 @@ set port_branch_buffer BUFx2_ASAP7_75t_R
 # Setup is repaired with scan_en at 0, since the reordered chains' hops are
 # timed in shift mode at 10 ns, not at the core clock.
 set setup_repair_scan_en 0
+# Chains are reordered in bands of 10 ps of clock arrival. Cluster by
+# cluster, each of the four chains crossed its strip of the band once for
+# every leaf, 263,510 um of hops in all, and repair buffered them with about
+# 4,300 cells. In 10 ps bands the same chains take 44,062 um, and five to
+# ten hops a chain reach a clock more than 10 ps later (arrivals at SS on
+# 5_cts_tree.odb of run top_route_8).
+set scan_reorder_band 10
 
 # Clock tree as a balance
 # A structure of equal BUFx12f stages with the tree builder below its taps

@@ -7,6 +7,11 @@
 # Every hop then runs within one leaf net or towards an earlier clock, which
 # is safe for hold. The two stages of a synchronizer move as one unit, and
 # flops on another clock keep their place at the segment's end.
+#
+# A level that sets scan_reorder_band (ps) takes the clusters in bands of
+# that width instead, latest band first, and visits every unit of a band
+# nearest neighbour first. A hop can then reach a clock up to one band later.
+# Cluster by cluster, a chain crosses its whole strip once for each cluster.
 
 proc reorder_driver {net} {
   foreach iterm [$net getITerms] {
@@ -175,11 +180,28 @@ proc reorder_chain_segment {flops start_net attach} {
   }
   set ranked [lsort -real -decreasing -index 1 $ranked]
 
-  # Nearest neighbour inside each cluster, from the previous unit
+  # Pools: one a cluster, or one a band of clusters
+  set pools {}
+  if {[info exists ::scan_reorder_band]} {
+    set latest [lindex $ranked 0 1]
+    set bands [dict create]
+    foreach item $ranked {
+      set band [expr {int(($latest - [lindex $item 1]) / $::scan_reorder_band)}]
+      dict lappend bands $band {*}[dict get $clusters [lindex $item 0]]
+    }
+    foreach band [lsort -integer [dict keys $bands]] {
+      lappend pools [dict get $bands $band]
+    }
+  } else {
+    foreach item $ranked {
+      lappend pools [dict get $clusters [lindex $item 0]]
+    }
+  }
+
+  # Nearest neighbour inside each pool, from the previous unit
   set order {}
   set position [reorder_location [lindex $flops 0]]
-  foreach item $ranked {
-    set left [dict get $clusters [lindex $item 0]]
+  foreach left $pools {
     while {$left ne ""} {
       set best 0
       set best_distance 1e30
