@@ -145,11 +145,14 @@ set port_branch_buffer BUFx2_ASAP7_75t_R
 # timed in shift mode at 10 ns, not at the core clock.
 set setup_repair_scan_en 0
 # Chains are reordered in bands of 10 ps of clock arrival. Cluster by
-# cluster, each of the four chains crossed its strip of the band once for
-# every leaf, 263,510 um of hops in all, and repair buffered them with about
-# 4,300 cells. In 10 ps bands the same chains take 44,062 um, and five to
-# ten hops a chain reach a clock more than 10 ps later (arrivals at SS on
-# 5_cts_tree.odb of run top_route_8).
+# cluster, each of the four chains crossed its strip of the band about once
+# for every leaf, 263,510 um of hops in all, and repair buffered them with
+# about 4,300 cells. Taking the nearest cluster inside each 10 ps band, the
+# same chains take 76,865 um, and 115 hops between clusters reach a clock
+# more than 5 ps later, against 19 (arrivals at SS on 5_cts_tree.odb of run
+# top_route_8). Mixing the clusters of a band flop by flop took 44,062 um,
+# but made thousands of hops to later leaves, and FF hold repair then added
+# 6,012 buffers.
 set scan_reorder_band 10
 
 # Clock tree as a balance

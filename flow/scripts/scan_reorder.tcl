@@ -9,9 +9,10 @@
 # flops on another clock keep their place at the segment's end.
 #
 # A level that sets scan_reorder_band (ps) takes the clusters in bands of
-# that width instead, latest band first, and visits every unit of a band
-# nearest neighbour first. A hop can then reach a clock up to one band later.
-# Cluster by cluster, a chain crosses its whole strip once for each cluster.
+# that width instead, latest band first, and the nearest cluster next inside
+# a band. A hop between clusters can then reach a clock up to one band
+# later. Cluster by cluster in order of arrival, a chain crosses its strip of
+# the die about once for each cluster.
 
 proc reorder_driver {net} {
   foreach iterm [$net getITerms] {
@@ -180,44 +181,51 @@ proc reorder_chain_segment {flops start_net attach} {
   }
   set ranked [lsort -real -decreasing -index 1 $ranked]
 
-  # Pools: one a cluster, or one a band of clusters
-  set pools {}
+  # Bands of clusters, latest first: each cluster alone, or every cluster
+  # within scan_reorder_band of the band's start
+  set bands {}
   if {[info exists ::scan_reorder_band]} {
     set latest [lindex $ranked 0 1]
-    set bands [dict create]
+    set grouped [dict create]
     foreach item $ranked {
       set band [expr {int(($latest - [lindex $item 1]) / $::scan_reorder_band)}]
-      dict lappend bands $band {*}[dict get $clusters [lindex $item 0]]
+      dict lappend grouped $band [dict get $clusters [lindex $item 0]]
     }
-    foreach band [lsort -integer [dict keys $bands]] {
-      lappend pools [dict get $bands $band]
+    foreach band [lsort -integer [dict keys $grouped]] {
+      lappend bands [dict get $grouped $band]
     }
   } else {
     foreach item $ranked {
-      lappend pools [dict get $clusters [lindex $item 0]]
+      lappend bands [list [dict get $clusters [lindex $item 0]]]
     }
   }
 
-  # Nearest neighbour inside each pool, from the previous unit
+  # Nearest cluster inside each band, and nearest neighbour inside each
+  # cluster, from the previous unit
   set order {}
   set position [reorder_location [lindex $flops 0]]
-  foreach left $pools {
-    while {$left ne ""} {
+  foreach band $bands {
+    while {$band ne ""} {
       set best 0
       set best_distance 1e30
       set index 0
-      foreach unit $left {
-        set distance [reorder_distance $position [reorder_location [lindex $unit 0]]]
+      foreach cluster $band {
+        set distance [lindex [reorder_nearest $position $cluster] 1]
         if {$distance < $best_distance} {
           set best $index
           set best_distance $distance
         }
         incr index
       }
-      set unit [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend order {*}$unit
-      set position [reorder_location [lindex $unit end]]
+      set left [lindex $band $best]
+      set band [lreplace $band $best $best]
+      while {$left ne ""} {
+        set best [lindex [reorder_nearest $position $left] 0]
+        set unit [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order {*}$unit
+        set position [reorder_location [lindex $unit end]]
+      }
     }
   }
 
@@ -236,7 +244,37 @@ proc reorder_chain_segment {flops start_net attach} {
   }
   $attach disconnect
   $attach connect $source
-  return [llength $order]
+  list [llength $order] [reorder_hops $flops] [reorder_hops $order]
+}
+
+# Index of the unit whose first flop is nearest to a position, and its distance
+proc reorder_nearest {position units} {
+  set best 0
+  set best_distance 1e30
+  set index 0
+  foreach unit $units {
+    set distance [reorder_distance $position [reorder_location [lindex $unit 0]]]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  list $best $best_distance
+}
+
+# Manhattan length of the hops between consecutive flops (um)
+proc reorder_hops {flops} {
+  set length 0
+  set previous ""
+  foreach flop $flops {
+    set position [reorder_location $flop]
+    if {$previous ne ""} {
+      incr length [reorder_distance $previous $position]
+    }
+    set previous $position
+  }
+  expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
 proc reorder_location {inst} {
@@ -297,17 +335,23 @@ proc reorder_scan_chains {} {
   }
   set lines {}
   set total 0
+  set hops_before 0.0
+  set hops_after 0.0
   foreach start $starts {
     lassign [reorder_segment $start] flops attach
     if {$flops eq ""} continue
     if {$attach eq ""} {
       stage_error "the scan segment from [$start getName] has no pin to its end"
     }
-    set count [reorder_chain_segment $flops $start $attach]
+    lassign [reorder_chain_segment $flops $start $attach] count before after
     incr total $count
-    lappend lines "segment from [$start getName]: $count flops"
+    set hops_before [expr {$hops_before + $before}]
+    set hops_after [expr {$hops_after + $after}]
+    lappend lines [format "segment from %s: %d flops, hops %.0f um before and %.0f um after" \
+      [$start getName] $count $before $after]
   }
   set removed [reorder_sweep]
   lappend lines "flops reordered $total, scan buffers removed $removed"
+  lappend lines [format "hops between flops %.0f um before, %.0f um after" $hops_before $hops_after]
   return $lines
 }
