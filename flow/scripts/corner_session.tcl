@@ -47,10 +47,8 @@ if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   hold_port_nets 0
   detailed_placement -max_displacement $max_displacement
-  set violations [check_placement -verbose -report_file_name $out_dir/reports/cts_violations_$corner.rpt]
-  if {$violations > 0} {
-    stage_error "$violations placement violations"
-  }
+  # check_placement stops the session with DPL-0033 on any violation
+  check_placement -verbose -report_file_name $out_dir/reports/cts_violations_$corner.rpt
   estimate_parasitics -placement
   global_connect
 }

@@ -205,10 +205,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "hold cells after repair: $hold_cell_count"
 detailed_placement -max_displacement $max_displacement
-set violations [check_placement -verbose -report_file_name $out_dir/reports/cts_violations.rpt]
-if {$violations > 0} {
-  stage_error "$violations placement violations"
-}
+# check_placement stops the session with DPL-0033 on any violation
+check_placement -verbose -report_file_name $out_dir/reports/cts_violations.rpt
 estimate_parasitics -placement
 global_connect
 

@@ -65,10 +65,8 @@ hold_port_nets 0
 global_route {*}$global_route_options -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route {*}$global_route_options -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_timing.rpt
-set violations [check_placement -verbose -report_file_name $out_dir/reports/grt_violations.rpt]
-if {$violations > 0} {
-  stage_error "$violations placement violations"
-}
+# check_placement stops the session with DPL-0033 on any violation
+check_placement -verbose -report_file_name $out_dir/reports/grt_violations.rpt
 
 # Decap and filler
 # The gaps between cells take decap cells now, before detailed routing, and

@@ -81,10 +81,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
-set violations [check_placement -verbose -report_file_name $out_dir/reports/place_violations.rpt]
-if {$violations > 0} {
-  stage_error "$violations placement violations"
-}
+# check_placement stops the session with DPL-0033 on any violation
+check_placement -verbose -report_file_name $out_dir/reports/place_violations.rpt
 estimate_parasitics -placement
 
 # Supplies of the cells that placement added

@@ -13,7 +13,8 @@ if {[file exists $out_dir/reports/route_drc.rpt]} {
 }
 
 global_connect
-set violations [check_placement -verbose -report_file_name $out_dir/reports/route_violations.rpt]
+# check_placement stops the session with DPL-0033 on any violation
+check_placement -verbose -report_file_name $out_dir/reports/route_violations.rpt
 
 # ASAP7's technology has no antenna rules and the kit no diode cell, so the
 # check runs for the record and repair has nothing to insert.
@@ -21,10 +22,7 @@ check_antennas -report_file $out_dir/reports/route_antenna.rpt
 
 set handle [open $out_dir/reports/route_summary.txt w]
 puts $handle "routing DRC violations $drc_count"
-puts $handle "placement violations   $violations"
+puts $handle "placement violations   0"
 close $handle
 puts [exec cat $out_dir/reports/route_summary.txt]
-if {$violations > 0} {
-  stage_error "$violations placement violations after routing"
-}
 write_checkpoint $out_dir/6_route.odb
