@@ -410,11 +410,29 @@ and medium where a margin or a rate is lost.
        route stays at two passes until the initial pass leaves far fewer
        violations; what is left in the window is its cell and buffer load,
        which the hold cells of R23 and the repair buffers add to. This
-       OpenROAD build has no per-net layer range.
+       OpenROAD build has no per-net layer range. The router's whole
+       schedule, continued on the two-pass route of ``top_route_8``, took
+       45 minutes at eight threads for its next pass and left 4,451
+       violations, so the route does not converge from there. A census of
+       that route put 2,132 nets across the band at x = 160 um, 58% of its
+       free horizontal tracks, and found the scan hops the largest group of
+       the band's horizontal wire (16%): the reorder by clock arrival walked
+       each chain cluster by cluster along its strip, 263,510 um of hops
+       with 4,307 buffers on them. The chains are now reordered in 10 ps
+       bands of clock arrival, nearest cluster first, which gives 77,725 um
+       of hops. On the same placement the clock tree stage then took 2,767
+       fewer cells, global routing 12.9% less wire (M2, M4 and M6 usage
+       down by 6.3, 4.6 and 6.9 points) at the same setup, and the initial
+       detailed pass left 19,777 violations. The band's other long runs
+       are the tile buses, the second column's link outputs to u_axi0 and
+       the first column's lookup responses, which a mirrored second column
+       would shorten; that was not tried.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585
        violations after the initial pass, 4,515 after the second) and
-       ``top_route_8`` (28,390 and 4,972, at 14 threads in 1 h 17 min); open in
+       ``top_route_8`` (28,390 and 4,972, at 14 threads in 1 h 17 min); the
+       census runs/top_band_census.rst and the scan order trials of run
+       ``top_scan_8`` (initial pass at eight threads); open in
        signoff/pending (``fbc_top:routing``)
    * - R27
      - The top's M5 straps joined the 1.6 um M8 straps through via arrays as
@@ -470,22 +488,26 @@ and medium where a margin or a rate is lost.
        rerouted hundreds of nets at about 18 GB. The segment fault seen
        before did not come back in five sessions on the same database.
      - medium
-     - Partly fixed. ECO rounds repair setup by sizing, Vt and pin swaps
-       only, which took the routed slice of ``slice_route_4`` from +1.3 to
-       +30.4 ps at SS in a scratch session, and aim hold at a margin of their
-       own (10 ps for the slice: 12 buffers against 446 at 15 ps). No round
-       has yet been seen to route clean, so both levels keep
-       ``eco_rounds 0``, and the routed slice of ``slice_route_5`` needs none.
-       On the slice of ``slice_route_6`` (-21.7 ps at SS) a round resized 50
-       cells and cloned one for +30.7 ps, and put three hold buffers in;
-       its incremental global route then stopped with GRT-0116 (congestion)
-       before detailed routing. A scratch copy of the stage that lets
-       global routing end with congestion reached detailed routing, which
-       left 3,127, 512 and 417 violations in its first three passes; two
-       earlier starts of it were stopped by the memory guard beside the
-       top's runs (runs/slice_route_6.rst).
+     - Fixed for the slice. ECO rounds repair setup by sizing, Vt and pin
+       swaps only, and aim hold at a margin of their own (10 ps for the
+       slice: 12 buffers against 446 at 15 ps). Incremental global routing
+       may now end congested, since the detailed router clears it, and a
+       round still stops on any violation that detailed routing leaves.
+       The slice runs one round. On the slice of ``slice_route_6`` it took
+       SS setup from -21.7 to +29.7 ps with 36 cells resized and 4 added,
+       rerouted 535 nets and routed clean in 52 minutes at six threads
+       (about 20 GB). The round also gives a clock buffer of its own to a
+       port register more than 40 ps after the port registers' mean at SS
+       and to a clock pin slower than 65 ps there: three port registers of
+       one stretched leaf and one register on the branch above it
+       (R28, ``fbc_slice:clocks``). In a scratch round at four threads that
+       took the three from 58 to 60 ps after the mean to 52 to 54 ps, as
+       the flow's timing reads it, and the slow pin's edge under 55 ps,
+       with 567 nets rerouted and none left in violation. The top keeps
+       ``eco_rounds 0`` until its route is clean (R26).
      - ECO sessions of runs ``slice_route_5`` and ``slice_route_6``
-       (runs/slice_route_5.rst, runs/slice_route_6.rst)
+       (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
+       make and the slice's sign-off run on it (runs/slice_eco_2.rst)
    * - R30
      - One ``make signoff`` from an empty build folder takes longer than a
        working session: the top alone took about four hours to route

@@ -63,6 +63,10 @@ top_route_8        top    2bdfe2a (15) placement    -101.1   -152       +14.2   
 top_route_8        top    2bdfe2a (15) clock tree   -203.8   -59,226    +10.0    --        --    67,507 cells without fill
 top_route_8        top    2bdfe2a (15) global route -14.4    -55        +10.0    0         --    68,419 cells without fill
 top_route_8        top    2bdfe2a (15) final        -81.1    -2,328     -26.6    0         4,972 9,385 um2 cells, 76.81%
+top_scan_8         top    2bdfe2a (16) clock tree   -204.9   -59,976    +10.0    --        --    64,740 cells without fill
+top_scan_8         top    2bdfe2a (16) global route -16.6    -68        +10.3    0         --    65,386 cells without fill; initial
+                                                                                                  detailed pass 19,777 violations
+SLICE_ROW_PLACEHOLDER
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -134,6 +138,13 @@ SS and the worse hold of SS and FF, each corner read alone
 detailed routing (flow commits cee2341 and 3e389f3). Rows as in (12); the
 final row's hold is the worst of the three corners, and its DRC column the
 router's violations after two passes.
+
+(16) Scratch sessions at eight threads on the placement of ``top_route_8``
+with the scan chains reordered in 10 ps bands of clock arrival
+(runs/top_scan_8.rst). Rows as in (15); the global-route row's DRC note is
+the initial detailed pass at eight threads.
+
+SLICE_NOTE_PLACEHOLDER
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -233,3 +244,10 @@ Records
   with SS and FF in one session.
 * top_route_8.rst: the top built on the slice's clock tree views beside
   the slice's route by one make signoff, with stage times and its sign-off.
+* top_band_census.rst: what crosses the top's band in ``top_route_8``, by
+  layer and by logic, with the scan hops as the largest group.
+* top_scan_8.rst: the top's scan chains reordered in bands of clock
+  arrival, through the clock tree, global routing and the initial detailed
+  pass, and the router's whole schedule continued on ``top_route_8``.
+* slice_eco_2.rst: the slice's ECO round through make, the clock sinks it
+  moves, and the slice's sign-off run on the result.

@@ -99,6 +99,16 @@ time                        34 min 51 s at 14       41 min 23 s at 8
 
 PASS2_PLACEHOLDER
 
+The router's whole schedule
+---------------------------
+
+Before the scan order was changed, the two-pass route of ``top_route_8``
+(6_route.odb, 4,972 violations) was read into ``detailed_route
+-droute_end_iter 64`` at eight threads, which keeps the routed wires and
+works on the violations. Its first pass took 45 minutes and left 4,451
+violations, and its second was stopped at half way with the count
+unchanged, so the route does not converge from there in a build's time.
+
 What was not checked
 --------------------
 
