@@ -66,7 +66,8 @@ top_route_8        top    2bdfe2a (15) final        -81.1    -2,328     -26.6   
 top_scan_8         top    2bdfe2a (16) clock tree   -204.9   -59,976    +10.0    --        --    64,740 cells without fill
 top_scan_8         top    2bdfe2a (16) global route -16.6    -68        +10.3    0         --    65,386 cells without fill; initial
                                                                                                   detailed pass 19,777 violations
-SLICE_ROW_PLACEHOLDER
+slice_eco_2        slice  e309c56 (17) final        +29.4    0.0        +11.1    0         0     7,012 um2 cells, 57.26%; SIGNOFF
+                                                                                                  PASS
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -144,7 +145,9 @@ with the scan chains reordered in 10 ps bands of clock arrival
 (runs/top_scan_8.rst). Rows as in (15); the global-route row's DRC note is
 the initial detailed pass at eight threads.
 
-SLICE_NOTE_PLACEHOLDER
+(17) Flow commit; the slice of ``slice_route_6`` after one ECO round with
+the clock sinks, built by make at six threads from 6_route.odb. Rows as in
+(13); the slice's whole sign-off run passes (runs/slice_eco_2.rst).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of

@@ -10,8 +10,8 @@ end congested and still stops on any violation that detailed routing
 leaves (flow/scripts/eco.tcl). The slice runs one round (``eco_rounds 1``
 in flow/fbc_slice/eco_settings.tcl).
 
-Round through make
-------------------
+Round without the clock sinks
+-----------------------------
 
 ``make views`` (flow commit c7b5d22, six threads) ran the ECO stage on
 6_route.odb of ``slice_route_6``, then final and the views. The round took
@@ -38,10 +38,8 @@ FF            setup +307.7 ps, hold +5.1   setup +308.2 ps, hold +11.3 ps
               ps
 ============= ============================ ============================
 
-The committed slice models (views/fbc_slice/) were written again from this
-slice.
-
-SIGNOFF_PLACEHOLDER
+Its sign-off run was stopped before it ended, once the clock sinks below
+were ready, so that the slice was signed off on one result.
 
 Clock sinks
 -----------
@@ -90,3 +88,43 @@ three registers came only 6 to 8 ps earlier. Sign-off reads port skew on
 its own reference (51.0 ps against 47.15 ps for value[110] on
 ``slice_route_6``, where the flow's timing read +60.2 ps), so the margin
 left is small.
+
+Round with the clock sinks and sign-off
+---------------------------------------
+
+``make views`` with the clock sinks (flow commit e309c56, six threads) ran
+the round again on 6_route.odb of ``slice_route_6``. Its detailed routing
+left 3,398, 567 and then no violations, and its 6_eco.odb is byte-identical
+to that of the scratch round. The final stage read setup +29.4 / +234.4 /
++307.3 ps and hold +23.7 / +16.8 / +11.1 ps at SS, TT and FF, with 46,864
+cells. The committed slice models were written again from it (``make
+handoff-commit HANDOFF_LEVELS=fbc_slice``).
+
+``signoff run signoff/fbc_slice.toml -j 8 --record`` (build/checks/
+signoff_fbc_slice.log), with the rows fbc_slice:slack and fbc_slice:clocks
+taken out of signoff/pending, which a first run had found stale::
+
+    PASS  slack        36 of 36 items passed, 293 s
+    PASS  clocks       10 of 10 items passed, 718 s
+    PASS  drc          3 of 3 items passed, 912 s
+    PASS  ir           2 of 2 items passed, 1040 s
+    SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=============================== =========================================
+Check                           Figure
+=============================== =========================================
+setup SS / TT / FF              +29.4 / +234.4 / +310.0 ps
+hold SS / TT / FF               +23.7 / +16.8 / +11.1 ps
+port-register skew SS / TT / FF 45.3 / 31.8 / 23.4 ps (at most 47.15),
+                                value[178]_reg of the same leaf
+clock-pin slew at TT            43.6 ps (at most 60)
+data slew, SS                   no pin over, worst 308.3 ps (at most 320)
+IR drop VDD / VSS               0.94% / 0.95% (at most 1%)
+power on the workload, TT       22.48 mW
+=============================== =========================================
+
+The run took 17 minutes at eight jobs. Port skew passes by 1.9 ps at SS,
+so a later change that moves that leaf can lose it. The slice's own
+pessimism for flat timing (hold 10 ps aimed at by the round) leaves FF hold
+at +11.1 ps. runs/signoff.csv was renewed from this run.
+

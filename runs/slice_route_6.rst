@@ -92,5 +92,5 @@ finished with congestion), before detailed routing. The same round with
 not the flow) reached detailed routing, whose first three passes left
 3,127, 512 and 417 violations. Two earlier starts of it, at four threads,
 were stopped by a memory guard that kept the top's detailed route and
-sign-off alive (47 GB shared with both). The flow keeps ``eco_rounds 0``
-until a round is seen to route clean.
+sign-off alive (47 GB shared with both). The round then routed clean through
+make and the slice was signed off on it (runs/slice_eco_2.rst).

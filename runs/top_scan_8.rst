@@ -97,7 +97,8 @@ time                        34 min 51 s at 14       41 min 23 s at 8
                             threads                 threads
 =========================== ======================= =======================
 
-PASS2_PLACEHOLDER
+The second pass was stopped before it ended to free the machine for the
+slice's sign-off, so the two-pass count on this order is not known.
 
 The router's whole schedule
 ---------------------------
@@ -112,6 +113,6 @@ unchanged, so the route does not converge from there in a build's time.
 What was not checked
 --------------------
 
-The reordered chains were not simulated (the scan shift check runs on a
+The top has not been built by make with this order. The reordered chains were not simulated (the scan shift check runs on a
 whole build), and shift-mode hold and setup were not read in these
 sessions. The slice keeps the old order, which it routes clean with.
