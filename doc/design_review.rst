@@ -500,11 +500,13 @@ and medium where a margin or a rate is lost.
        port register more than 40 ps after the port registers' mean at SS
        and to a clock pin slower than 65 ps there: three port registers of
        one stretched leaf and one register on the branch above it
-       (R28, ``fbc_slice:clocks``). In a scratch round at four threads that
+       (R28). In a scratch round at four threads that
        took the three from 58 to 60 ps after the mean to 52 to 54 ps, as
        the flow's timing reads it, and the slow pin's edge under 55 ps,
-       with 567 nets rerouted and none left in violation. The top keeps
-       ``eco_rounds 0`` until its route is clean (R26).
+       with 567 nets rerouted and none left in violation. Built so by make,
+       the slice passes its whole sign-off run, with port skew 45.3 ps at
+       SS against 47.15 ps and the slowest clock pin at 43.6 ps at TT. The
+       top keeps ``eco_rounds 0`` until its route is clean (R26).
      - ECO sessions of runs ``slice_route_5`` and ``slice_route_6``
        (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
        make and the slice's sign-off run on it (runs/slice_eco_2.rst)
