@@ -232,15 +232,13 @@ set layer_adjustment 0.25
 # extracted wires read setup 27 ps worse than global routing (run slice_route_1).
 set route_setup_margin 30
 set route_slew_margin 20
-# The detailed route runs the router's whole schedule, 64 iterations
-# counting from 0, at the top's pinned 14 threads. It was cut to two passes
-# while the initial pass left 25,000 to 31,000 violations and the next ones
-# gained little (runs top_route_3 to top_route_8). With the scan chains
-# reordered in bands of clock arrival and the rail straps on M3, the
-# schedule left 18,681, 2,862, 1,561 and 150 violations after its first
-# four passes, 15 from pass 36 on, and 15 after all 64, in 3 h 2 min (run
-# top_grid_9). The stage's time-out allows for that (mk/backend.mk).
-set route_iterations 64
+# The detailed route stops after 40 iterations, counting from 0, at the
+# top's pinned 14 threads. With the scan chains reordered in bands of clock
+# arrival and the rail straps on M3, the router's whole schedule left 15
+# violations from pass 36 on and 15 after all 64, and the passes after 36
+# took 58 of its 182 minutes and cleared none (run top_grid_9). The stage's
+# time-out allows for the whole schedule (mk/backend.mk).
+set route_iterations 40
 # Each Vt flavour has its own implant, so every flavour's cells are offered.
 set decap_cells {}
 set fill_cells {}
