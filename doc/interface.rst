@@ -124,7 +124,7 @@ A 64-byte header line holds the headers of four superblocks that share
 ``HDR_BASE + ({n[29:5], n[2:0]}) * 64`` and header ``n[4:3]`` of the line is
 its bytes ``16*n[4:3]`` to ``16*n[4:3]+15``, with header bit 0 in bit 0 of
 the first byte. So the headers of superblocks 32m to 32m+31 fill 512
-consecutive bytes.
+consecutive bytes. This sum and the body's slot address both wrap at 2^40.
 
 Top-level ports
 ---------------
@@ -225,21 +225,22 @@ miss      0     0         The slice holds no header for it. The header buffer in
 ========= ===== ========= ========================================================
 
 Where a lookup meets the slice's own work on the same superblock, the result
-follows the state at the slice's SRAM read, which is two cycles after
-acceptance:
+follows the state at the slice's SRAM read, which is the cycle that ends with
+edge 2 after acceptance:
 
 * While a superblock is staged but not yet begun, a lookup returns what the
   slice held before it (the previous header on a hit, or a miss).
 * From the cycle its coding begins until both its last body chunk has its
   write response and its header is complete, a lookup returns pending. The
-  header can be completed after the last response, so a lookup can be pending
-  with every chunk answered.
+  header is complete in the cycle after the last beat of its body leaves the
+  slice, so pending ends with the response window of the last chunk.
 * After that, it returns a hit with the new header, until the line holding it
   is evicted.
-* A line that is evicted, or written by a fourth header or by a flush, is
-  answered from the slice's line buffer until the write response of the line
-  itself. After the response of an evicted line, a lookup misses and memory
-  holds the header.
+* A line that is written, on its eviction, by a fourth header or by a flush,
+  is answered from the slice's line buffer until the write response of the
+  line itself. After the response of an evicted line, a lookup misses and
+  memory holds the header. An eviction writes the line only if it holds a
+  header not yet written, and otherwise a lookup misses at once.
 * A write response shows in lookups from the third cycle after its
   ``link_out_resp`` pulse at the slice. A lookup whose SRAM read falls in the
   pulse's cycle or in the two after it may give either the earlier or the
@@ -287,7 +288,9 @@ Every write is one 64-byte chunk in two beats. Beat 0 carries bytes 0 to 31
 of the chunk and beat 1 bytes 32 to 63. Port 0 serves slices 0, 1, 4 and 5
 with IDs 0, 1, 2 and 3, and port 1 serves slices 2, 3, 6 and 7 the same way.
 The L2 may return responses of different IDs in any order, and must return
-those of one ID in order. Body chunks have every strobe set. A header line
+those of one ID in order. A response with a nonzero ``bresp`` still counts as
+the write's response for lookups, line writes, ``FLUSH_BUSY``, ``IDLE`` and
+``CHUNK_COUNT``. Body chunks have every strobe set. A header line
 has the strobes of its 16-byte header positions set only where the line holds
 a header. The ports take chunks from the four links in turn, each link's
 chunks in the order its slice sent them, and W can carry a beat in every
@@ -344,9 +347,11 @@ Offset  Name               Access Reset   Fields
 ======= ================== ====== ======= =================================================
 0x00    ``CTRL``           RW     0       [0] ``ENABLE``: tile ports take new superblocks.
                                           [1] ``FLUSH``: writing 1 starts a flush; reads 0.
-0x04    ``STATUS``         RO     --      [0] ``FLUSH_BUSY``. [1] ``IDLE``: no superblock,
-                                          chunk or header line is in flight. [2]
-                                          ``CORE_RESET``: the core is held in reset.
+0x04    ``STATUS``         RO     --      [0] ``FLUSH_BUSY``: a flush is running. [1]
+                                          ``IDLE``: no superblock, chunk or header line
+                                          is in flight, and it can read 1 while
+                                          ``FLUSH_BUSY`` is 1. [2] ``CORE_RESET``: the
+                                          core is held in reset.
 0x08    ``ERROR``          W1C    0       [0] ``TILE0_FRAME``, [1] ``TILE1_FRAME``,
                                           [2] ``AXI0_BRESP``, [3] ``AXI1_BRESP``
 0x10    ``BODY_BASE_LO``   RW     none    [31:10] body base address bits 31:10
@@ -436,33 +441,38 @@ five rising edges of ``clk`` and none after, and the logic behind them
 enters reset on the fifth. A superblock cut short by the reset is dropped,
 and the sender starts it again from beat 0 once its port is ready. A lookup
 whose response has not been raised on ``hdr_rsp_valid`` before the fifth
-edge gets no response, so none accepted on those five edges is answered. The AXI write
-engines are not reset at once, because AXI4 cannot abandon a burst. They
-finish every write that has begun, take every outstanding write response,
-and begin no new write. Each of ``AW`` and ``W`` leaves through two
-registers, the one at the pins and one behind it, and a write has begun once
-its address or its first beat has entered either. So up to one address and
-one first beat per port that the L2 has not yet seen can still appear after
-``rst_n`` falls. Every ``W`` beat that enters the register at the pins once
-the engines have taken the reset has zero strobes, so such a write changes
-no memory. A beat already waiting at the pins keeps its strobes. Once both
-engines are idle they are reset. The core stays in reset until then,
+edge gets no response, so none accepted on those five edges is answered. The
+AXI write engines are not reset at once, because AXI4 cannot abandon a burst.
+They finish every write that has begun and take every outstanding write
+response. Each of ``AW`` and ``W`` leaves through two registers, the one at
+the pins and one behind it, and a write has begun once its address or its
+first beat has entered either. The engines take the reset on the fourth
+rising edge of ``clk`` after ``rst_n`` falls, and begin no write after it.
+So up to three writes per port of which neither the address nor the first
+beat had reached the pins when ``rst_n`` fell can still appear, and every
+``W`` beat that enters the register at the pins from the fifth edge on has
+zero strobes. A beat already waiting at the pins keeps its strobes. Once
+both engines are idle they are reset. The core stays in reset until then,
 however long after ``rst_n`` rises: the tile ports and the lookup port take
 nothing, and ``STATUS.CORE_RESET`` reads 1.
 ``cfg_clk_out`` keeps running and the AXI4-Lite port keeps working.
 
 ``cfg_rst_n`` alone resets the AXI4-Lite port and ``CTRL``. The core is not
 reset: superblocks already begun are finished and written, and the tile
-ports take no new superblock until software sets ``ENABLE`` again.
-``cfg_clk_out`` keeps running.
+ports take no new superblock until software sets ``ENABLE`` again. After
+``cfg_rst_n`` falls, a port can still take the first beat of a new
+superblock on the next eight rising edges of ``clk``, and never later. A
+register write whose ``cfg_bvalid`` has not been raised when ``cfg_rst_n``
+falls may or may not take effect. ``cfg_clk_out`` keeps running.
 
-After a reset the tile and lookup ports become ready within 8 cycles of
-``clk`` of the end of the core reset. The AXI4-Lite port becomes ready within
-4 cycles of ``cfg_clk_out`` of ``cfg_rst_n`` rising, except after a power-up
-reset, where it stays in reset for 8 cycles of ``clk`` after the divider
-starts again and is ready within 8 cycles of ``cfg_clk_out`` of the later
-of the two reset pins rising. A transfer offered in the first
-cycle that a port is ready is taken correctly.
+After a core reset the lookup port becomes ready on the fifth rising edge of
+``clk`` after the later of ``rst_n`` rising and the last ``B`` handshake of
+the drain, and a tile port, with ``ENABLE`` at 1, on the sixth. The
+AXI4-Lite port becomes ready within 4 cycles of ``cfg_clk_out`` of
+``cfg_rst_n`` rising, except after a power-up reset, where it stays in reset
+for 8 cycles of ``clk`` after the divider starts again and is ready within 8
+cycles of ``cfg_clk_out`` of the later of the two reset pins rising. A
+transfer offered in the first cycle that a port is ready is taken correctly.
 
 Scan
 ----
@@ -513,9 +523,20 @@ Port                        Dir   Width  Description
 ``ctrl_body_base``          in    30     Body base bits 39:10
 ``ctrl_hdr_base``           in    34     Header base bits 39:6
 ``ctrl_flush``              in    1      One-cycle flush request
-``ctrl_flush_busy``         out   1
-``ctrl_idle``               out   1      No superblock, chunk or line in flight
+``ctrl_flush_busy``         out   1      Flush running, high from the second cycle after
+                                         the ``ctrl_flush`` pulse
+``ctrl_idle``               out   1      No superblock, chunk or line in flight.
+                                         Registered: it falls in the third cycle after a
+                                         ``link_in`` beat into an idle slice. It rises in
+                                         the fifth cycle after the last ``link_out_resp``
+                                         pulse of its work, or in the fourth when that
+                                         pulse answers a header line, and later while a
+                                         header of that work still waits to enter the
+                                         cache
 =========================== ===== ====== ==================================================
+
+Reset. ``rst_n`` is held low for at least 8 cycles, and lookups can be sent
+from the second cycle after it rises.
 
 Ingress link. The top sends a beat only when it holds a credit. It holds no
 credit after reset. Once its reset ends the slice pulses ``link_in_credit``
@@ -526,13 +547,17 @@ the top needs no copy of the slice's parameter. The top's credit counter must
 leave reset no later than the slice does.
 
 Output link. A chunk is four beats, beat 0 first, with the same address and
-``link_out_last`` on beat 3. The slice sends a beat only when it holds a
-credit. It starts with 4 credits after reset and gets one back for each
-``link_out_credit`` pulse. The top returns a ``link_out_resp`` pulse for each
-write response with the slice's ID, in the order the L2 gave them, which is
-the order the slice sent its chunks.
+``link_out_last`` on beat 3. Beat b of a chunk carries its bytes 16b to
+16b+15, byte 16b+i in bits ``8i+7:8i``. The slice sends a beat only when it
+holds a credit. It starts with 4 credits after reset and gets one back for
+each ``link_out_credit`` pulse. The top returns a ``link_out_resp`` pulse for
+each write response with the slice's ID, in the order the L2 gave them, which
+is the order the slice sent its chunks. No ``link_out_resp`` comes after the
+slice's reset for a chunk sent before it.
 
 Lookup. ``lookup_req_valid`` is high for at most one slice in a cycle.
 ``lookup_rsp_valid`` follows three cycles after ``lookup_req_valid``, with the
-outcome defined above for ``hdr_``. The top does not send a lookup to any
-slice in the reserved cycle's position.
+outcome defined above for ``hdr_``. A lookup reads the SRAMs in the cycle
+after the slice's input register takes it, so ``lookup_req_valid`` in cycle c
+reads in cycle c + 1. The top does not send a lookup to any slice in the
+reserved cycle's position.

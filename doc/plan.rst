@@ -36,8 +36,9 @@ every subblock's offset in the body.
 
 Headers are cached in the slice that coded them, four to a 64-byte line,
 because four superblocks 8 apart share a line. A line is written to memory
-when its fourth header arrives, when it is evicted, or on a flush, and only
-after every body it describes has its write responses.
+when its fourth header arrives, and when it is evicted or flushed while it
+holds a header not yet written, in each case only after every body it
+describes has its write responses.
 
 Rate
 ----
