@@ -37,6 +37,16 @@ rtl_files = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null | head -1) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 COMMON := flow/config.tcl flow/scripts/open.tcl
 
+# SRAM views at SS and FF
+# The kit's typical view of each SRAM, scaled by the spread of the kit's own
+# cells. Every stage and check that reads Liberty takes them, synthesis aside.
+SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram7_64x28
+SRAM_VIEWS := $(foreach corner,SS FF,$(foreach master,$(SRAM_MASTERS),build/sram_views/$(master)_$(corner).lib))
+$(SRAM_VIEWS) &: scripts/sram_views.py $(foreach master,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib) | build
+	$(PYTHON_EXE) scripts/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/sram_views $(SRAM_MASTERS)
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
 # Slice views for the top
 # The top is built on the views of the slice's clock tree stage, one timing
 # model a corner, so that it need not wait for the slice's route. Its ECO and
@@ -93,6 +103,7 @@ $(SLICE_CHAINS): build/fbc_slice/4_place.odb ;
 # Stages of one level
 # level_rules LEVEL ABSTRACTS FLOORPLAN_INPUTS TIMING_VIEWS
 define level_rules
+$(foreach stage,floorplan pdn place checks check_floorplan,build/$(1)/stamps/$(stage)): $(SRAM_VIEWS)
 build/$(1)/stamps/synth: FORCE | build
 	$$(call stamp,designs/$(1).json $$(call rtl_files,$(1)) $(COMMON) flow/$(1)/settings.tcl \
 	  flow/scripts/synth.tcl flow/scripts/abc.script)
@@ -140,7 +151,7 @@ $(eval $(call level_rules,fbc_slice,,,))
 $(eval $(call level_rules,fbc_top,$(SLICE_VIEWS_DIR)/fbc_slice.lef,flow/fbc_top/south_pins.txt,$(SLICE_VIEWS) $(SLICE_CHAINS)))
 
 # Slice views from placement
-build/fbc_slice/stamps/abstract: build/fbc_slice/4_place.odb FORCE
+build/fbc_slice/stamps/abstract: build/fbc_slice/4_place.odb $(SRAM_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(COMMON) flow/fbc_slice/settings.tcl flow/scripts/abstract.tcl \
 	  flow/scripts/sdc.tcl $(wildcard constraints/fbc_slice/*))
 $(PLACE_VIEWS) &: build/fbc_slice/stamps/abstract
