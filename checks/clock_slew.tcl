@@ -27,7 +27,7 @@ if {[info exists ::env(MODE)]} {
 
   # Libraries
   source $platform_dir/liberty_suppressions.tcl
-  set libs $sram_libs
+  set libs [sram_libs $corner]
   foreach vt $vt_flavours {
     lappend libs {*}[vt_libs $vt $corner]
   }

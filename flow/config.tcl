@@ -31,12 +31,27 @@ foreach vt $vt_flavours {
 set slow_seq_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # SRAM macros
+# The kit has a typical view of each SRAM only. Its SS and FF views are that
+# view scaled by the spread of the kit's own cells (scripts/sram_views.py,
+# make sram-views), so they are estimates.
 set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_64x28}
 set sram_lefs {}
-set sram_libs {}
 foreach master $sram_masters {
   lappend sram_lefs $platform_dir/lef/$master.lef
-  lappend sram_libs $lib_dir/$master.lib
+}
+set sram_view_dir [file join [file dirname [file dirname [file normalize [info script]]]] build sram_views]
+
+proc sram_libs {corner} {
+  global sram_masters lib_dir sram_view_dir
+  set libs {}
+  foreach master $sram_masters {
+    if {$corner eq "TT"} {
+      lappend libs $lib_dir/$master.lib
+    } else {
+      lappend libs $sram_view_dir/${master}_$corner.lib
+    }
+  }
+  return $libs
 }
 
 # Cells kept out of mapping and repair

@@ -30,6 +30,7 @@ cell_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The ECO and final stages take FINAL_INPUTS in place of EXTRA_INPUTS, and
 # run with FINAL_ENV.
 define backend_rules
+$(foreach stage,cts grt route eco final,build/$(1)/stamps/$(stage)): $(SRAM_VIEWS)
 build/$(1)/stamps/cts: build/$(1)/4_place.odb $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_structure.tcl \
 	  flow/scripts/clock_groups.tcl flow/scripts/corners.tcl flow/scripts/corner_session.tcl flow/scripts/port_branches.tcl flow/scripts/scan_reorder.tcl \
@@ -83,7 +84,7 @@ build/fbc_top/6_route.odb: | build/fbc_slice/6_route.odb
 
 # Routed slice views, each corner in a session of its own
 ROUTED_VIEWS := build/fbc_slice/views/fbc_slice.lef $(foreach corner,SS TT FF,build/fbc_slice/views/fbc_slice_$(corner).lib)
-build/fbc_slice/stamps/views: build/fbc_slice/7_final.odb build/fbc_slice/7_final.spef FORCE
+build/fbc_slice/stamps/views: build/fbc_slice/7_final.odb build/fbc_slice/7_final.spef $(SRAM_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(COMMON) flow/fbc_slice/settings.tcl flow/scripts/views.tcl \
 	  flow/scripts/sdc.tcl $(wildcard constraints/fbc_slice/*))
 $(ROUTED_VIEWS) &: build/fbc_slice/stamps/views
@@ -94,7 +95,7 @@ $(ROUTED_VIEWS) &: build/fbc_slice/stamps/views
 # Slice views from the clock tree stage, each corner in a session of its own,
 # which the top is built on
 CTS_VIEWS := build/fbc_slice/views_cts/fbc_slice.lef $(foreach corner,SS TT FF,build/fbc_slice/views_cts/fbc_slice_$(corner).lib)
-build/fbc_slice/stamps/views_cts: build/fbc_slice/5_cts.odb FORCE
+build/fbc_slice/stamps/views_cts: build/fbc_slice/5_cts.odb $(SRAM_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(COMMON) flow/fbc_slice/settings.tcl flow/scripts/views.tcl \
 	  flow/scripts/sdc.tcl $(wildcard constraints/fbc_slice/*))
 $(CTS_VIEWS) &: build/fbc_slice/stamps/views_cts

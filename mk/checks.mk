@@ -24,6 +24,8 @@ own_check = checks/run.sh $(1) $(2) $(OWN_CHECK_TIMEOUT) \
 slvt-share:
 	@$(call own_check,slvt_share,$(LEVEL),slvt_share)
 
+clock-slew own-checks test-checks: $(SRAM_VIEWS)
+
 channel-width:
 	@$(call own_check,channel_width,fbc_top,channel_width)
 
@@ -137,7 +139,7 @@ signoff-levels: signoff-fbc_slice signoff-fbc_top
 # mk/handoff.mk makes prerequisites of the run.
 signoff-fbc_slice: $(foreach file,gds odb spef,build/fbc_slice/7_final.$(file)) $(ROUTED_SLICE_VIEWS)
 signoff-fbc_top: $(SIGNOFF_FINAL) $(ROUTED_SLICE_VIEWS)
-signoff-fbc_slice signoff-fbc_top: signoff-%:
+signoff-fbc_slice signoff-fbc_top: signoff-%: $(SRAM_VIEWS)
 	@mkdir -p build/checks
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee build/checks/signoff_$*.log > /dev/null

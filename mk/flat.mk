@@ -26,6 +26,8 @@ export FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SD
 
 .PHONY: flat-timing port-skew flat-dev-views test-flat
 
+flat-timing port-skew flat-dev-views test-flat: $(SRAM_VIEWS)
+
 flat-timing:
 	@checks/flat/run.sh timing $(FLAT_OUT)/timing
 

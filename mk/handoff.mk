@@ -39,7 +39,7 @@ endef
 # Constraints by mode, from the routed database
 # handoff_sdc_rules LEVEL EXTRA_INPUTS
 define handoff_sdc_rules
-build/$(1)/stamps/handoff_sdc: build/$(1)/7_final.odb build/$(1)/7_final.spef $(2) FORCE
+build/$(1)/stamps/handoff_sdc: build/$(1)/7_final.odb build/$(1)/7_final.spef $(2) $(SRAM_VIEWS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl flow/scripts/handoff_sdc.tcl \
 	  flow/scripts/sdc.tcl $$(wildcard constraints/$(1)/*))
 $(foreach mode,$(HANDOFF_MODES),
@@ -53,7 +53,7 @@ $(eval $(call handoff_sdc_rules,fbc_top,$(ROUTED_SLICE_VIEWS)))
 
 # Top abstract and timing models, each corner in a session of its own
 TOP_VIEWS := build/fbc_top/views/fbc_top.lef $(foreach corner,$(HANDOFF_CORNERS),build/fbc_top/views/fbc_top_$(corner).lib)
-build/fbc_top/stamps/top_views: build/fbc_top/7_final.odb build/fbc_top/7_final.spef $(ROUTED_SLICE_VIEWS) FORCE
+build/fbc_top/stamps/top_views: build/fbc_top/7_final.odb build/fbc_top/7_final.spef $(ROUTED_SLICE_VIEWS) $(SRAM_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(COMMON) flow/fbc_top/settings.tcl flow/scripts/top_views.tcl \
 	  flow/scripts/sdc.tcl $(wildcard constraints/fbc_top/*))
 build/fbc_top/views/fbc_top_SS.lib build/fbc_top/views/fbc_top.lef &: build/fbc_top/stamps/top_views
@@ -72,7 +72,7 @@ top-views: $(TOP_VIEWS)
 HANDOFF_FLAT := $(HANDOFF)/fbc_top/flat_timing
 HANDOFF_FLAT_INPUTS := build/fbc_top/7_final.v build/fbc_slice/7_final.v build/fbc_top/7_final.spef build/fbc_slice/7_final.spef
 HANDOFF_FLAT_RESULTS := $(words $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),setup hold)))
-$(HANDOFF)/stamps/flat_timing: $(HANDOFF_FLAT_INPUTS) FORCE
+$(HANDOFF)/stamps/flat_timing: $(HANDOFF_FLAT_INPUTS) $(SRAM_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/config.tcl checks/flat/run.sh checks/flat/session.tcl checks/flat/timing.tcl \
 	  constraints/fbc_top/func.sdc constraints/fbc_top/shift.sdc constraints/fbc_top/interfaces.tcl)
 # flat_run OUT_DIR LOG STA: the summary is removed unless every session gave its results

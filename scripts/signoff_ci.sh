@@ -38,6 +38,9 @@ run() {
 
 mkdir -p "$out"
 
+# Both configurations name the SRAMs' scaled views.
+make --no-print-directory sram-views > /dev/null || { echo "signoff_ci: make sram-views failed"; exit 1; }
+
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
     runs=(fbc_slice.sources fbc_top.sources fbc_slice.early fbc_top.early)

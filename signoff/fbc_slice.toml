@@ -22,17 +22,21 @@ macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x28 = 0.4
 
 # SRAMs
+# The kit's typical view, and SS and FF views scaled from it (make sram-views)
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+lib = { slow = "build/sram_views/fakeram_256x128_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
+lib = { slow = "build/sram_views/fakeram7_64x28_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib", fast = "build/sram_views/fakeram7_64x28_FF.lib" }
 
 # Port budgets, one set for all eight placed copies (derived in constraints/fbc_slice/interfaces.tcl)
 [[timing.port]]

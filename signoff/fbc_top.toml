@@ -34,17 +34,21 @@ gds = "build/fbc_slice/7_final.gds"
 lib = { slow = "$slice_views/fbc_slice_$slow_view.lib", typical = "$slice_views/fbc_slice_$typical_view.lib", fast = "$slice_views/fbc_slice_$fast_view.lib" }
 
 # SRAMs inside the slices
+# The kit's typical view, and SS and FF views scaled from it (make sram-views)
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+lib = { slow = "build/sram_views/fakeram_256x128_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
+lib = { slow = "build/sram_views/fakeram7_64x28_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib", fast = "build/sram_views/fakeram7_64x28_FF.lib" }
 
 # Ports outside the locked prefixes
 [[timing.port]]

@@ -17,7 +17,7 @@ foreach lef [concat $sc_lefs $sram_lefs] {
 if {$level eq "fbc_top"} {
   read_lef $::env(SLICE_LEF)
 }
-foreach lib [concat $slow_libs $sram_libs] {
+foreach lib [concat $slow_libs [sram_libs SS]] {
   read_liberty $lib
 }
 read_db $database

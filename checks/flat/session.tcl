@@ -58,7 +58,7 @@ set libraries {}
 foreach vt $vt_flavours {
   lappend libraries {*}[vt_libs $vt $corner]
 }
-lappend libraries {*}$sram_libs
+lappend libraries {*}[sram_libs $corner]
 foreach library $libraries {
   dict set inputs "Liberty [file tail $library]" $library
 }
@@ -70,7 +70,6 @@ dict for {what path} $inputs {
 result PASS "$mode $corner inputs" "[llength $libraries] Liberty files, both netlists, both SPEF, [file tail $::env(SDC)]"
 
 # Libraries
-# The SRAM models have one typical view, which stands for every corner.
 foreach library $libraries {
   if {[catch {captured { read_liberty $library }} message]} {
     stop "$mode $corner inputs" "[file tail $library] unreadable: [lindex [split $message "\n"] 0]"
@@ -235,8 +234,8 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# The slice constraints are not read here, so the SRAMs' derate for their
-# typical-only view is set again, as the slice sets it.
+# The slice constraints are not read here, so the SRAMs' derate on their
+# scaled views is set again, as the slice sets it.
 set sram_cells [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells

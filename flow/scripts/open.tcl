@@ -17,7 +17,7 @@ proc stage_error {message} {
 
 # Technology and cells
 # A session reads one corner, or several for repair, each with its own
-# Liberty. The SRAMs have one typical view, which stands for every corner.
+# Liberty, the SRAMs' scaled views among them.
 proc read_kit {{corners SS}} {
   global tech_lef sc_lefs sram_lefs block_views platform_dir
   source $platform_dir/liberty_suppressions.tcl
@@ -43,12 +43,17 @@ proc read_kit {{corners SS}} {
 }
 
 proc corner_libs {corner} {
-  global vt_flavours sram_libs block_views
+  global vt_flavours block_views
   set libs {}
   foreach vt $vt_flavours {
     lappend libs {*}[vt_libs $vt $corner]
   }
-  lappend libs {*}$sram_libs
+  foreach lib [sram_libs $corner] {
+    if {![file exists $lib]} {
+      stage_error "no $corner view of an SRAM at $lib (make sram-views)"
+    }
+    lappend libs $lib
+  }
   foreach {lef lib} $block_views {
     if {$lib eq ""} continue
     set lib [string map [list CORNER $corner] $lib]

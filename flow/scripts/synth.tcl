@@ -10,7 +10,8 @@ source $flow_dir/$level/settings.tcl
 file mkdir $out_dir/reports
 
 # Libraries as black boxes
-foreach lib [concat $slow_libs $sram_libs] {
+# The SRAMs' pins and area are the same in every view, so the kit's own one serves.
+foreach lib [concat $slow_libs [sram_libs TT]] {
   read_liberty -lib -overwrite -setattr liberty_cell $lib
 }
 
@@ -110,7 +111,7 @@ insbuf -buf $buffer_cell A Y
 # Reports
 tee -o $out_dir/reports/synth_check.txt check -mapped
 set stat_args {}
-foreach lib [concat $slow_libs $sram_libs] {
+foreach lib [concat $slow_libs [sram_libs TT]] {
   lappend stat_args -liberty $lib
 }
 tee -q -o $out_dir/reports/synth_stat.txt stat -top $level {*}$stat_args
