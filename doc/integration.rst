@@ -428,6 +428,13 @@ flat_timing.txt (top only)          Flat timing summary across both levels
 flat_timing/ (top only)             Its reports, one folder a mode and corner
 =================================== ==================================================
 
+build/handoff/sram/ holds the SS and FF Liberty views of the three SRAMs
+(``fakeram7_64x256_SS.lib`` and so on), which both levels are built and
+timed with. The kit gives a typical view of each SRAM only, and these are
+that view scaled by the corner spread of the kit's own cells, so they are
+estimates (the plan, section SRAM timing at SS and FF). The typical view is
+the kit's own.
+
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same extraction. Each timing model was written in a session with
 its corner alone and from constraints without the port drivers, which the
@@ -478,8 +485,9 @@ What was run
 
 Each figure names its run. An estimate rests on the slice's abstract or on
 the SRAMs' timing and power models, which the kit gives for the typical
-corner only. The slice takes those SRAM timings at SS and FF as well, with a
-10% derate, so every path through an SRAM is an estimate at every corner.
+corner only. The SRAMs' SS and FF timing views are scaled from the typical
+one, with a 10% derate kept on top, so every path through an SRAM is an
+estimate at every corner.
 
 .. list-table::
    :header-rows: 1

@@ -145,6 +145,59 @@ lookup flood to one slice leaves it 16 accesses per 128 cycles. Inserting one
 header takes a tag read, a data write and a tag write, and a line write four
 data reads and a tag write, about ten accesses per superblock.
 
+SRAM timing at SS and FF
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has only a typical view (0.7 V, 25 C) of each of the three SRAMs,
+with flat tables: 218 ps from ``clk`` to ``rd_out`` and 50 ps of setup and
+hold on every input. Sign-off times setup at SS (0.63 V, 100 C) and hold at
+FF as well, so we make an SS and an FF view of each SRAM by scaling the
+typical one with the spread of the kit's own cells between the corners.
+
+The spread is read from the kit's Liberty at like table points: input slews
+of 10 to 80 ps and the second to fifth load points of each cell's table,
+which the kit spaces by drive strength. The cells are the flops that the flow
+maps to and their scan twins (clock to ``QN``), and the buffers and inverters
+that repair and the clock tree use, in the three flavours that the slice
+uses.
+
+================================ =============== ===============
+Cells (RVT, LVT, SLVT)           SS / TT         FF / TT
+================================ =============== ===============
+DFFHQNx1 to x3, SDFHx1 to x3     1.32 to 1.54    0.70 to 0.81
+BUFx2, x4, x8, x12f              1.23 to 1.54    0.70 to 0.84
+INVx1, x2, x4, x8                1.24 to 1.57    0.69 to 0.82
+================================ =============== ===============
+
+For example, an RVT DFFHQNx1 with a 20 ps clock edge into 2.88 fF rises in
+64.7 ps at TT, 94.5 ps at SS (1.46) and 46.7 ps at FF (0.72). The SS view
+takes the largest ratio, 1.572 (INVx1, RVT), on its delays, output transitions, setup
+and hold, and minimum period, so an SRAM read takes 343 ps. The FF view takes
+the smallest ratio, 0.686 (INVx1, RVT), on its delays and transitions, a
+read of 150 ps, and keeps the typical 50 ps of setup and hold, since a
+smaller hold requirement would be optimistic. ``make sram-views`` writes
+both views into build/sram_views/ with scripts/sram_views.py, which reads
+the kit's Liberty and also writes the table of ratios (spread.txt). They are
+built rather than committed, because they are derived from the kit's own
+files. Synthesis reads the typical view, since the pins and area are the same
+in every view.
+
+The slice constraints keep a 10% derate on the SRAMs on top of the scaled
+views, late 1.10 and early 0.90, as sign-off asks of an instance with only a
+typical view. The scaled views carry the spread of the logic cells, not a
+characterisation of the array, whose bit-line discharge and sense amplifier
+can slow down more than logic at 0.63 V, and the typical view is itself an
+abstract with a fixed access time. Naming the scaled views as slow and fast
+to sign-off would release the SRAMs from that rule with no new data behind
+them, so we keep the derate ourselves. An SRAM read is then taken as 377 ps
+at SS for setup and 135 ps at FF for hold, against 240 ps and 196 ps with
+the typical view alone, and every path launched by an SRAM loses 137 ps at
+SS. Every slice figure that rests on these views is an estimate. On the
+slice of run ``slice_sram_1``, after global routing, every path into and
+out of an SRAM meets at SS and FF. The worst are the staging SRAM's write
+data at +36.6 ps and the tag compare and hit select at +99.2 ps, both of
+setup at SS.
+
 Top
 ---
 

@@ -131,7 +131,14 @@ HANDOFF_FILES_fbc_top += $(HANDOFF)/fbc_top/flat_timing.txt
 $(HANDOFF)/fbc_top/flat_timing.txt: $(HANDOFF_FLAT)/summary.txt mk/handoff.mk
 	$(call copy_with_header,$<,$@,$(hash),,checks/flat/run.sh timing)
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FILES_$(level)))
+# SRAM views
+# The scaled SS and FF views go with the levels, so that timing outside the
+# project reads the SRAM views that the levels were built and timed with.
+HANDOFF_SRAM := $(patsubst build/sram_views/%,$(HANDOFF)/sram/%,$(SRAM_VIEWS))
+$(HANDOFF)/sram/%.lib: build/sram_views/%.lib
+	$(call copy,$<,$@)
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FILES_$(level))) $(HANDOFF_SRAM)
 	@echo "handoff: $(words $^) files in $(HANDOFF)/"
 
 # Committed views

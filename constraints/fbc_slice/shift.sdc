@@ -23,7 +23,8 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAMs have a typical view only, so their delays take 10% either way.
+# The SRAMs' SS and FF views are estimates, scaled from the kit's typical
+# view by the spread of the kit's own cells, so their delays keep 10% either way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_64x28}]
 
