@@ -74,6 +74,9 @@ top_grid_9         top    2bdfe2a (18) detailed     --       --         --      
                                        route                                                      after passes 0 to 3, 15 after 64
 top_lookup_9       top    (19)         global route -24.9    -165       +10.5    0         --    66,796 cells without fill; initial
                                                                                                   detailed pass 18,463 violations
+slice_sram_1       slice  2bdfe2a (20) clock tree   +1.6     0.0        +11.6    --        --    46,433 cells without fill; SRAM
+                                                                                                  views scaled to SS and FF
+slice_sram_1       slice  2bdfe2a (20) global route +30.7    0.0        +19.9    0         --    7,026 um2 cells, 57.34%
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -164,6 +167,11 @@ row gives the router's violations after its whole schedule of 64 passes
 (19) As (18) at four threads, with the lookup router's select merged by
 slice column in kept units of a scratch copy of the RTL, not committed
 (runs/top_lookup_9.rst).
+
+(20) Flow commit of branch wip-sram at five threads, from an empty build
+folder, with the SRAMs' SS and FF views scaled from the kit's typical view
+and the 10% SRAM derate on top (runs/slice_sram_1.rst). Every figure rests
+on those views and is an estimate.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -275,3 +283,5 @@ Records
   schedule on the new grid.
 * top_lookup_9.rst: the lookup responses merged by slice column, through
   the initial detailed pass; not taken into the RTL.
+* slice_sram_1.rst: the slice to global routing on SRAM views scaled to SS
+  and FF, with the worst path into and out of each SRAM.
