@@ -171,9 +171,9 @@ INVx1, x2, x4, x8                1.24 to 1.57    0.69 to 0.82
 
 For example, an RVT DFFHQNx1 with a 20 ps clock edge into 2.88 fF rises in
 64.7 ps at TT, 94.5 ps at SS (1.46) and 46.7 ps at FF (0.72). The SS view
-takes the largest ratio, 1.572 (INVx1, RVT), on its delays, output transitions, setup
-and hold, and minimum period, so an SRAM read takes 343 ps. The FF view takes
-the smallest ratio, 0.686 (INVx1, RVT), on its delays and transitions, a
+takes the largest ratio, 1.572 (INVx1, RVT), on its delays, output
+transitions, setup and hold, and minimum period, so an SRAM read takes
+343 ps. The FF view takes the smallest ratio, 0.686 (INVx1, RVT), on its delays and transitions, a
 read of 150 ps, and keeps the typical 50 ps of setup and hold, since a
 smaller hold requirement would be optimistic. ``make sram-views`` writes
 both views into build/sram_views/ with scripts/sram_views.py, which reads
