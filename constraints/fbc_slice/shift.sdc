@@ -15,8 +15,11 @@ set_max_transition 75 -clock_path [all_clocks]
 # Mode
 # Shift mode: test_mode is 1, which opens the scan outputs.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the scan flops take their scan input. The value goes on their SE
+# pins and not on scan_en, whose net also drives the clock gates' SE: the timer
+# passes only the falling clock edge through a gate whose SE or enable is a
+# constant, which would leave every gated register without a clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == SE}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -35,7 +38,9 @@ set_load 8 [all_outputs]
 source [file join [file dirname [info script]] interfaces.tcl]
 
 # Scan ports
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan_en keeps the chain ports' budget, because in this mode it reaches the
+# clock gates' SE pins as timed data.
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
