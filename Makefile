@@ -61,7 +61,7 @@ endif
 export SLICE_VIEWS_DIR
 PLACE_VIEWS := build/fbc_slice/views_place/fbc_slice.lef build/fbc_slice/views_place/fbc_slice_SS.lib
 
-.PHONY: synth floorplan pdn place checks abstract check-floorplan test-check-floorplan \
+.PHONY: synth floorplan pdn place checks abstract check-floorplan test-check-floorplan test-place-checks \
   pin-order check-pin-order ci-place ci count-cells fourstate model FORCE \
   ci-slice-place ci-slice-checks ci-slice-floorplan ci-top-place ci-top-checks ci-top-floorplan ci-flow-tests
 FORCE:
@@ -179,11 +179,24 @@ test-check-floorplan: build/fbc_slice/4_place.odb
 	  { echo "check-floorplan failed, but not on the orientation"; tail -n 20 build/fbc_slice/logs/check_floorplan_test.log; exit 1; }
 	@echo "check-floorplan rejects a wrong SRAM orientation"
 
+# The placement check must fail in shift once scan_en holds the clock gates' SE at 1.
+test-place-checks: build/fbc_slice/4_place.odb
+	@mkdir -p build/fbc_slice/logs
+	@rm -f build/fbc_slice/reports/checks_held_gates.txt
+	@if env LEVEL=fbc_slice OUT_DIR=build/fbc_slice BUILD_DIR=build THREADS=$(THREADS) MODE=shift \
+	    CHECK_EXTRA_SDC=tests/cases/checks/scan_en_held.sdc CHECK_REPORT=build/fbc_slice/reports/checks_held_gates.txt \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit flow/scripts/checks.tcl \
+	    > build/fbc_slice/logs/checks_held_gates.log 2>&1; then \
+	  echo "the placement check passed shift with scan_en held at 1"; exit 1; fi
+	@grep -q "^FAIL shift check_setup .* behind a held clock gate" build/fbc_slice/reports/checks_held_gates.txt || \
+	  { echo "the placement check failed, but not on the held clock gates"; tail -n 20 build/fbc_slice/logs/checks_held_gates.log; exit 1; }
+	@echo "the placement check rejects shift with scan_en held at 1: $$(grep -o '[0-9]* findings, [0-9]* of them behind a held clock gate' build/fbc_slice/reports/checks_held_gates.txt)"
+
 # CI groups
 # scripts/ci.sh runs these side by side, each on its own threads, and
 # ci-place runs them all in turn. A check added to ci-place goes in a group.
 ci-slice-place: build/fbc_slice/4_place.odb $(PLACE_VIEWS)
-ci-slice-checks: build/fbc_slice/reports/checks.txt
+ci-slice-checks: build/fbc_slice/reports/checks.txt test-place-checks
 ci-slice-floorplan: build/fbc_slice/reports/check_floorplan.txt test-check-floorplan
 	@cat $<
 ci-top-place: build/fbc_top/4_place.odb

@@ -20,20 +20,27 @@ set dbu [$block getDbUnitsPerMicron]
 # of this check because the stage then exits non-zero.
 read_constraints $mode
 result "$mode sdc objects" 1 "every object the SDC names exists"
+
+# The self-test adds a damaged constraint after the mode's own and writes its
+# own report.
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+  read_sdc $::env(CHECK_EXTRA_SDC)
+}
+set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$out_dir/reports/checks_$mode.txt"}]
 set_layer_parasitics
 estimate_parasitics -placement
 
 # check_setup findings
-# An unconstrained endpoint, an unclocked register or a loop fails. Some
-# endpoints that check_setup lists are set apart, each with its reason:
-# registers behind a clock gate whose SE is held at 1 (scan_en in shift),
-# which OpenSTA passes no clock edge, and endpoints fed only from them; a port
-# that carries a forwarded clock; a port tied to a constant until the scan
-# chains are stitched, or fed by no timed startpoint; and a pin whose path is
-# timed by an exception such as
-# the set_max_delay on an asynchronous reset. Missing port delays, where a
-# port is bounded that way, and registers with more than one clock are listed
-# as notes.
+# An unconstrained endpoint, an unclocked register or a loop fails. A register
+# behind a clock gate whose SE or enable is held at a constant fails too: the
+# timer then passes only the falling clock edge through the gate, so the
+# register's pins are listed as unconstrained, and the failure names the gate.
+# Some endpoints are set apart, each with its reason: a port that carries a
+# forwarded clock; a port tied to a constant until the scan chains are
+# stitched, or fed by no timed startpoint; and a pin whose path is timed by an
+# exception such as the set_max_delay on an asynchronous reset. Missing port
+# delays, where a port is bounded that way, and registers with more than one
+# clock are listed as notes.
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -41,32 +48,28 @@ proc driver_inst {net} {
   return ""
 }
 
-proc gated_by_held_gate {pin_name} {
+# The clock gate before a register's clock pin whose SE or enable is a
+# constant, or nothing
+proc held_gate {pin_name} {
   # The database keeps the brackets of flattened names escaped.
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $pin_name]]]
-  if {$inst eq "NULL" || [set clock [$inst findITerm CLK]] eq "NULL"} { return 0 }
+  if {$inst eq "NULL" || [set clock [$inst findITerm CLK]] eq "NULL"} { return "" }
   set net [$clock getNet]
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     set driver [driver_inst $net]
-    if {$driver eq ""} { return 0 }
+    if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return [expr {[sta::pin_sim_logic_value [get_pins [$driver getName]/SE]] eq "1"}]
+      foreach pin {SE ENA} {
+        set value [sta::pin_sim_logic_value [get_pins [$driver getName]/$pin]]
+        if {$value in {0 1}} { return "[$driver getName] with $pin at $value" }
+      }
+      return ""
     }
-    if {![string match BUF* $master]} { return 0 }
+    if {![string match BUF* $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
-  return 0
-}
-
-proc launched_by_held_gates {endpoint} {
-  set starts [get_fanin -to $endpoint -startpoints_only -flat]
-  if {$starts eq ""} { return 0 }
-  foreach start $starts {
-    set name [get_full_name $start]
-    if {[llength [get_ports -quiet $name]] > 0 || ![gated_by_held_gate $name]} { return 0 }
-  }
-  return 1
+  return ""
 }
 
 proc tied_port {port_name} {
@@ -97,11 +100,7 @@ proc endpoint_reason {endpoint} {
     if {$starts eq "" || $from_blocks} {
       return "with no timed startpoint (a tie, or a slice output without an arc in its model)"
     }
-    if {[launched_by_held_gates $port]} { return "behind a clock gate with SE at 1" }
     return ""
-  }
-  if {[gated_by_held_gate $endpoint] || [launched_by_held_gates [get_pins $endpoint]]} {
-    return "behind a clock gate with SE at 1"
   }
   set slack [get_property [get_pins $endpoint] slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
@@ -122,6 +121,7 @@ set findings [split [string trim [utl::teeStringEnd]] "\n"]
 set failures {}
 set notes {}
 set apart {}
+set unclocked 0
 set section ""
 foreach line $findings {
   set line [string trim $line]
@@ -133,8 +133,12 @@ foreach line $findings {
     continue
   }
   if {[regexp {unconstrained endpoints} $section]} {
-    set reason [endpoint_reason $line]
-    if {$reason eq ""} {
+    set gate [expr {[get_ports -quiet $line] eq "" ? [held_gate $line] : ""}]
+    set reason [expr {$gate eq "" ? [endpoint_reason $line] : ""}]
+    if {$gate ne ""} {
+      lappend failures "unclocked $line (behind $gate)"
+      incr unclocked
+    } elseif {$reason eq ""} {
       lappend failures "unconstrained $line"
     } else {
       dict lappend apart $reason $line
@@ -144,7 +148,7 @@ foreach line $findings {
   }
 }
 result "$mode check_setup" [expr {$failures eq ""}] \
-  [expr {$failures eq "" ? "no unconstrained endpoint, unclocked register or loop" : "[llength $failures] findings, for example [lrange $failures 0 2]"}]
+  [expr {$failures eq "" ? "no unconstrained endpoint, unclocked register or loop" : "[llength $failures] findings, $unclocked of them behind a held clock gate, for example [lrange $failures 0 2]"}]
 dict for {reason endpoints} $apart {
   lappend results [format "NOTE %-24s %d endpoints %s, for example %s" "$mode apart" [llength $endpoints] $reason [lindex $endpoints 0]]
 }
@@ -217,7 +221,7 @@ if {$mode eq "func"} {
   }
 }
 
-set handle [open $out_dir/reports/checks_$mode.txt w]
+set handle [open $report w]
 puts $handle [join $results "\n"]
 close $handle
 puts [join $results "\n"]
