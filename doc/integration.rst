@@ -346,8 +346,14 @@ either reset alone.
 
 In ``shift`` the period of ``clk`` is 10 ns, and ``test_mode`` selects
 ``clk`` in place of the divided clock, so every flop is clocked by ``clk``
-and ``cfg_clk_out`` carries it. The scan ports keep 3,000 ps in and out. Shift
-setup passes at every corner (+858.2 ps at SS), and shift hold misses by
+and ``cfg_clk_out`` carries it. The scan ports keep 3,000 ps in and out. The
+shift SDC holds the SE pin of every scan flop at 1 and leaves ``scan_en``
+free with the scan ports' budget, because the timer passes no rising clock
+edge through a clock gate whose SE is a constant. The written ``shift`` SDC
+names those pins, so a chip that times the block in ``shift`` must not set a
+case value on ``scan_en`` itself, or every register behind a clock gate goes
+untimed.
+Shift setup passes at every corner (+858.2 ps at SS), and shift hold misses by
 41.3, 92.7 and 120.6 ps at SS, TT and FF, from the divider register into
 ``u_regs.body_base`` on the chain, whose clock comes through the test-mode
 select (run ``top_route_7``).

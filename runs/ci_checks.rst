@@ -18,12 +18,14 @@ the change on the right.
 =================================================== ============================================
 Failure                                             Change
 =================================================== ============================================
-Slice, shift: gated registers unconstrained (D and  The timer passes no clock edge through an ICG
-SI of ``u_hdr_cache.entry_header[0][0]`` and        whose SE is held at 1. Such endpoints, and
-thousands more), then the tag SRAM's ``wd_in``      those fed only from them, are listed apart
-                                                    with their reason. The first version missed
-                                                    them because the database keeps the brackets
-                                                    of flattened names escaped
+Slice, shift: gated registers unconstrained (D and  The timer passes only the falling clock edge
+SI of ``u_hdr_cache.entry_header[0][0]`` and        through an ICG whose SE or enable is a
+thousands more), then the tag SRAM's ``wd_in``      constant, and scan_en at 1 held every gate's
+                                                    SE. The shift SDC now holds the scan flops'
+                                                    SE pins and leaves scan_en free, so every
+                                                    gated register is clocked, and a register
+                                                    behind a held gate fails as unclocked. An
+                                                    earlier version set these endpoints apart
 Top, func: ``rst_n`` and ``cfg_rst_n`` without an   The resets are bounded by set_max_delay, and
 input delay, their synchronizers' first stages      their first stages are timed by it. Missing
 unconstrained                                       port delays are notes, and an endpoint with
@@ -43,6 +45,18 @@ check on the placed slice with the settings of
 SRAM in R0. The check must fail, and on that line::
 
   FAIL macro orientation      u_staging.u_ram (fakeram7_64x256) in MY, settings say R0
+
+``make test-place-checks`` runs the shift check on the placed slice with
+``tests/cases/checks/scan_en_held.sdc`` read after the mode's own file, which
+puts scan_en back at 1. The check must fail on the held gates, and it does
+(slice placed at commit 786fa10)::
+
+  FAIL shift check_setup        14377 findings, 14155 of them behind a held clock gate, for example {unconstrained scan_out[1]} {unconstrained scan_out[2]} {unconstrained body_base[11]_reg/SI}
+
+The other 222 findings are scan outputs and endpoints fed only from gated
+registers. With the committed shift SDC the same database passes::
+
+  PASS shift check_setup        no unconstrained endpoint, unclocked register or loop
 
 A failing CI check was also seen once for a constraint that names nothing:
 an SDC with an unknown port and pin stops ``read_constraints`` with::
