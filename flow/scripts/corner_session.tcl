@@ -1,7 +1,8 @@
 # One corner in a session of its own: hold repair and the stage's reports
 #
-# SESSION_CORNER, SESSION_IN, SESSION_OUT and SESSION_STAGE name the corner,
-# the database read and written (none for reports only), and the stage. At
+# SESSION_CORNER, SESSION_IN, SESSION_OUT, SESSION_STAGE and SESSION_MODE
+# name the corner, the database read and written (none for reports only), the
+# stage and the mode whose constraints are read (func unless named). At
 # cts the session times on placement parasitics, and with a database to write
 # it repairs hold and legalizes; at final it reads the level's SPEF and only
 # reports. The reports carry the stage and corner in their names.
@@ -11,6 +12,7 @@ source $flow_dir/scripts/corners.tcl
 
 set corner $::env(SESSION_CORNER)
 set stage_name $::env(SESSION_STAGE)
+set mode [expr {[info exists ::env(SESSION_MODE)] ? $::env(SESSION_MODE) : "func"}]
 read_kit_corner $corner
 read_db $::env(SESSION_IN)
 set_layer_parasitics
@@ -33,8 +35,10 @@ switch -- $stage_name {
   }
 }
 set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports scan_en]
+read_constraints $mode
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
@@ -53,8 +57,12 @@ if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
   global_connect
 }
 
-set_case_analysis 0 [get_ports scan_en]
-set stage ${stage_name}_$corner
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set stage ${stage_name}_$corner
+} else {
+  set stage ${stage_name}_${mode}_$corner
+}
 source $flow_dir/scripts/report_stage.tcl
 if {$::env(SESSION_OUT) ne ""} {
   write_checkpoint $::env(SESSION_OUT)

@@ -26,17 +26,19 @@ proc read_kit_corner {corner} {
   }
 }
 
-proc run_corner_session {corner in_db out_db stage} {
+proc run_corner_session {corner in_db out_db stage {mode func}} {
   global flow_dir
   set ::env(SESSION_CORNER) $corner
   set ::env(SESSION_IN) $in_db
   set ::env(SESSION_OUT) $out_db
   set ::env(SESSION_STAGE) $stage
-  set log $::env(OUT_DIR)/logs/${stage}_$corner[expr {$out_db eq "" ? "" : "_repair"}].log
+  set ::env(SESSION_MODE) $mode
+  set name ${stage}_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner
+  set log $::env(OUT_DIR)/logs/$name[expr {$out_db eq "" ? "" : "_repair"}].log
   file mkdir [file dirname $log]
-  puts "$stage at $corner in a session of its own: log in $log"
+  puts "$stage at $corner in $mode in a session of its own: log in $log"
   if {[catch {exec openroad -no_init -exit $flow_dir/scripts/corner_session.tcl > $log 2>@1} message]} {
-    stage_error "$stage session at $corner failed: [lindex [split $message \n] end]"
+    stage_error "$stage session at $corner in $mode failed: [lindex [split $message \n] end]"
   }
 }
 

@@ -1,9 +1,7 @@
 # Clock tree: build, balance, then repair setup and hold on the propagated clocks
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scripts/sdc.tcl
-if {[info exists corners_apart] || [info exists clock_group_corners]} {
-  source $flow_dir/scripts/corners.tcl
-}
+source $flow_dir/scripts/corners.tcl
 
 read_kit $repair_corners
 read_db $out_dir/4_place.odb
@@ -210,6 +208,13 @@ check_placement -verbose -report_file_name $out_dir/reports/cts_violations.rpt
 estimate_parasitics -placement
 global_connect
 
+# Shift hold
+# In shift the scan flops take SI, the cfg_clk registers take clk through the
+# test-mode select, and scan_en reaches the clock gates' SE as data, so none
+# of these hold paths is timed in func. Hold is repaired in the shift mode too,
+# at each corner in a session of its own, after the functional repair.
+set shift_hold_corners {FF SS}
+
 set_case_analysis 0 [get_ports scan_en]
 if {[info exists corners_apart]} {
   # Hold at each corner of corners_apart is repaired in a session of that
@@ -221,12 +226,26 @@ if {[info exists corners_apart]} {
     file delete $db
     set db $out_dir/5_cts.$corner.odb
   }
+  foreach corner $shift_hold_corners {
+    run_corner_session $corner $db $out_dir/5_cts.shift_$corner.odb cts shift
+    file delete $db
+    set db $out_dir/5_cts.shift_$corner.odb
+  }
   foreach corner $stage_report_corners {
     run_corner_session $corner $db "" cts
   }
   file rename -force $db $out_dir/5_cts.odb
 } else {
+  # The stage's reports come before the shift repair, whose sessions report
+  # the shift mode at their own corner.
   set stage cts
   source $flow_dir/scripts/report_stage.tcl
-  write_checkpoint $out_dir/5_cts.odb
+  write_checkpoint $out_dir/5_cts.session.odb
+  set db $out_dir/5_cts.session.odb
+  foreach corner $shift_hold_corners {
+    run_corner_session $corner $db $out_dir/5_cts.shift_$corner.odb cts shift
+    file delete $db
+    set db $out_dir/5_cts.shift_$corner.odb
+  }
+  file rename -force $db $out_dir/5_cts.odb
 }
