@@ -15,6 +15,26 @@ set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
 
+# Every gated register keeps its clock in the written file. The timer passes
+# only the falling clock edge through a clock gate whose SE or enable is held
+# at 1, so a mode that holds one stops the hand-off. HANDOFF_EXTRA_SDC
+# adds a constraint for the self-test.
+if {[info exists ::env(HANDOFF_EXTRA_SDC)]} {
+  read_sdc $::env(HANDOFF_EXTRA_SDC)
+}
+set gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}]
+set held {}
+foreach pin_name {SE ENA} {
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == $pin_name"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held [get_full_name $pin]
+    }
+  }
+}
+if {$held ne ""} {
+  stage_error "$mode holds [llength $held] clock gate pins at 1, for example [lindex $held 0]"
+}
+
 # Written from the timer, so that the file needs neither the sign-off
 # helpers that the mode's SDC sources nor the level's constraints folder.
 set views $out_dir/views
