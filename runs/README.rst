@@ -74,6 +74,10 @@ top_grid_9         top    2bdfe2a (18) detailed     --       --         --      
                                        route                                                      after passes 0 to 3, 15 after 64
 top_lookup_9       top    (19)         global route -24.9    -165       +10.5    0         --    66,796 cells without fill; initial
                                                                                                   detailed pass 18,463 violations
+shift_clocks_1     slice  2bdfe2a (20) placement    +19.3    0.0        +14.2    --        --    6,366 um2 cells, 53.58%
+shift_clocks_1     slice  2bdfe2a (20) clock tree   +1.9     0.0        +14.8    --        --    46,017 cells without fill
+shift_clocks_1     top    2bdfe2a (20) placement    -89.5    -90        +13.8    --        --    8,090 um2 cells, 76.17%
+shift_clocks_1     top    2bdfe2a (20) clock tree   -201.8   -75,315    +10.0    --        --    65,310 cells without fill
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -164,6 +168,11 @@ row gives the router's violations after its whole schedule of 64 passes
 (19) As (18) at four threads, with the lookup router's select merged by
 slice column in kept units of a scratch copy of the RTL, not committed
 (runs/top_lookup_9.rst).
+
+(20) Flow commit 6f12c28 at four threads, the shift mode with the scan
+flops' SE pins held in place of scan_en. Placement by make, the clock tree
+stage run directly, the top on the slice's clock tree views; shift hold is
+in runs/shift_clocks_1.rst.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -275,3 +284,6 @@ Records
   schedule on the new grid.
 * top_lookup_9.rst: the lookup responses merged by slice column, through
   the initial detailed pass; not taken into the RTL.
+* shift_clocks_1.rst: the shift mode with every gated register clocked, the
+  placement check failing on a held clock gate again, and shift hold
+  repaired at the clock tree on both levels.
