@@ -87,6 +87,12 @@ SS / FF, are those of its own sessions and were not the subject of this run.
 The slice's functional report (setup +1.9 ps at SS, hold +14.8 ps at FF)
 is written before its shift repair.
 
+The early sign-off runs of CI (``scripts/signoff_ci.sh fbc_slice.early``
+and ``fbc_top.early``, at two and four jobs) on the two placed databases
+pass exceptions, constrained and sdc in both modes, with 39,632 and 59,977
+timed endpoints. The placement checks pass in func and shift on both
+levels.
+
 Not checked
 -----------
 
