@@ -77,6 +77,10 @@ top_lookup_9       top    (19)         global route -24.9    -165       +10.5   
 slice_sram_1       slice  2bdfe2a (20) clock tree   +1.6     0.0        +11.6    --        --    46,433 cells without fill; SRAM
                                                                                                   views scaled to SS and FF
 slice_sram_1       slice  2bdfe2a (20) global route +30.7    0.0        +19.9    0         --    7,026 um2 cells, 57.34%
+shift_clocks_1     slice  2bdfe2a (21) placement    +19.3    0.0        +14.2    --        --    6,366 um2 cells, 53.58%
+shift_clocks_1     slice  2bdfe2a (21) clock tree   +1.9     0.0        +14.8    --        --    46,017 cells without fill
+shift_clocks_1     top    2bdfe2a (21) placement    -89.5    -90        +13.8    --        --    8,090 um2 cells, 76.17%
+shift_clocks_1     top    2bdfe2a (21) clock tree   -201.8   -75,315    +10.0    --        --    65,310 cells without fill
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -168,10 +172,14 @@ row gives the router's violations after its whole schedule of 64 passes
 slice column in kept units of a scratch copy of the RTL, not committed
 (runs/top_lookup_9.rst).
 
-(20) Flow commit of branch wip-sram at five threads, from an empty build
+(20) Flow commit 5586ab6 at five threads, from an empty build
 folder, with the SRAMs' SS and FF views scaled from the kit's typical view
 and the 10% SRAM derate on top (runs/slice_sram_1.rst). Every figure rests
 on those views and is an estimate.
+(21) Flow commit 6f12c28 at four threads, the shift mode with the scan
+flops' SE pins held in place of scan_en. Placement by make, the clock tree
+stage run directly, the top on the slice's clock tree views; shift hold is
+in runs/shift_clocks_1.rst.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -285,3 +293,6 @@ Records
   the initial detailed pass; not taken into the RTL.
 * slice_sram_1.rst: the slice to global routing on SRAM views scaled to SS
   and FF, with the worst path into and out of each SRAM.
+* shift_clocks_1.rst: the shift mode with every gated register clocked, the
+  placement check failing on a held clock gate again, and shift hold
+  repaired at the clock tree on both levels.
