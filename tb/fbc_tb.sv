@@ -734,6 +734,12 @@ module fbc_tb;
   int unsigned write_effect_cycle;
   int unsigned enable_off_cycle;
   int unsigned enable_edge_starts;
+  // first beats after ENABLE was cleared, counted in clk edges from the edge that raised cfg_bvalid
+  // of the write, or from the first edge after cfg_rst_n fell
+  int unsigned enable_reset_cycle;
+  int unsigned enable_latest_write_edge;
+  int unsigned enable_latest_reset_edge;
+  int unsigned enable_late_starts;
   int unsigned frame_error_cycle;
 
   // lookups by slice
@@ -1124,11 +1130,24 @@ module fbc_tb;
         version_lost[slot] = 1;
       if (!enable_state && !(enable_write_in_flight && cfg_write_taken) && cycle > enable_clear_cycle + 24)
         bench_error($sformatf("tile%0d: superblock %0d taken while CTRL.ENABLE is 0", port, slot_number(slot)));
-      if (enable_off_cycle != NEVER && cycle > enable_off_cycle + 1)
+      if (enable_off_cycle != NEVER && cycle > enable_off_cycle + 1) begin
+        enable_late_starts = enable_late_starts + 1;
         bench_error($sformatf("tile%0d: superblock %0d begun %0d cycles after cfg_bvalid of the write that cleared CTRL.ENABLE",
                               port, slot_number(slot), cycle - enable_off_cycle + 1));
-      else if (enable_off_cycle != NEVER && cycle >= enable_off_cycle)
+      end else if (enable_off_cycle != NEVER && cycle >= enable_off_cycle)
         enable_edge_starts = enable_edge_starts + 1;
+      if (enable_off_cycle != NEVER && !(enable_write_in_flight && cfg_write_taken)
+          && cycle + 1 - enable_off_cycle > enable_latest_write_edge)
+        enable_latest_write_edge = cycle + 1 - enable_off_cycle;
+      if (enable_reset_cycle != NEVER && !(enable_write_in_flight && cfg_write_taken)) begin
+        if (cycle + 1 - enable_reset_cycle > enable_latest_reset_edge)
+          enable_latest_reset_edge = cycle + 1 - enable_reset_cycle;
+        if (cycle > enable_reset_cycle + 7) begin
+          enable_late_starts = enable_late_starts + 1;
+          bench_error($sformatf("tile%0d: superblock %0d begun on clk edge %0d after cfg_rst_n fell", port,
+                                slot_number(slot), cycle + 1 - enable_reset_cycle));
+        end
+      end
       note_insertion(slot);
       superblocks_taken = superblocks_taken + 1;
       if (alternation_check_on && tile_busy[1 - port] && tile_beat[1 - port] == 0
@@ -1296,8 +1315,10 @@ module fbc_tb;
     if (!cfg_rst_drive && !cfg_reset_active) begin
       cfg_reset_active = 1;
       cfg_reset_assert_cycle = cycle;
-      if (enable_state)
+      if (enable_state) begin
         enable_clear_cycle = cycle;
+        enable_reset_cycle = cycle;
+      end
       enable_state = 0;
     end
     if (cfg_rst_drive)
@@ -1506,8 +1527,10 @@ module fbc_tb;
     if (addr == REG_CTRL && data[0] && !enable_state)
       enable_write_in_flight = 1;
     cfg_access(1, addr, data, 4'hF, next_random() % 3, unused, resp, aborted);
-    if (enable_write_in_flight && !aborted)
+    if (enable_write_in_flight && !aborted) begin
       enable_state = 1;
+      enable_reset_cycle = NEVER;
+    end
     enable_write_in_flight = 0;
     if (aborted)
       bench_error($sformatf("AXI4-Lite write to %h was cut off by a reset", addr));
@@ -2777,8 +2800,67 @@ module fbc_tb;
       bench_error("a superblock was taken with CTRL.ENABLE at 0");
     reg_write(REG_CTRL, 32'h1);
     enable_meets_start(4400);
+    enable_holds_ports(4700);
     finish_traffic("flush and eviction");
     check_counters();
+  endtask
+
+  // ENABLE cleared by a write or by cfg_rst_n at the minimum length, first with both ports idle
+  // after a superblock and nothing offered for 100 edges, then a superblock offered on each port
+  // in turn. Then both kinds of clear at a sweep of points of a stream whose valid has gaps.
+  task automatic enable_holds_ports(input int unsigned first);
+    int unsigned slot [2];
+    int unsigned clear_edge;
+    int unsigned late_before;
+    string clear_kind;
+    late_before = enable_late_starts;
+    for (int kind = 0; kind < 2; kind++) begin
+      clear_kind = kind == 0 ? "a write" : "cfg_rst_n";
+      void'(queue_superblock(0, first + 16 * kind, SET_SMALL + kind));
+      wait_idle(20000);
+      if (kind == 0) begin
+        reg_write(REG_CTRL, 32'h0);
+        clear_edge = enable_off_cycle - 1;
+      end else begin
+        reset_exact(0, 1, 16);
+        clear_edge = enable_reset_cycle - 1;
+      end
+      while (cycle < clear_edge + 100)
+        @(posedge clk);
+      for (int port = 0; port < 2; port++) begin
+        slot[port] = queue_superblock(port, first + 16 * kind + 1 + port, SET_SMALL + 2 + port);
+        wait_cycles(200);
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (version_t0[slot[port]] != NEVER)
+          bench_error($sformatf("tile%0d: superblock offered on an idle port taken %0d edges after ENABLE was cleared by %s",
+                                port, version_t0[slot[port]] - clear_edge, clear_kind));
+      end
+      reg_write(REG_CTRL, 32'h1);
+      wait_sent();
+    end
+
+    tile_valid_percent = 70;
+    for (int trial = 0; trial < 16; trial++) begin
+      int unsigned seen;
+      stream(first + 64 + 8 * trial, 8, SET_SMALL, 8);
+      seen = superblocks_taken;
+      while (superblocks_taken == seen)
+        @(posedge clk);
+      wait_cycles(6 + 3 * trial);
+      if (trial % 2 == 0)
+        reg_write(REG_CTRL, 32'h0);
+      else
+        reset_exact(0, 1, 16);
+      wait_cycles(80);
+      reg_write(REG_CTRL, 32'h1);
+    end
+    wait_sent();
+    tile_valid_percent = 100;
+    $display("ENABLE cleared: latest first beat on edge E + %0d after the write, on clk edge %0d after cfg_rst_n fell",
+             enable_latest_write_edge, enable_latest_reset_edge);
+    if (enable_late_starts != late_before)
+      bench_error($sformatf("%0d superblocks begun after ENABLE was cleared", enable_late_starts - late_before));
   endtask
 
   // ENABLE cleared at a sweep of points of a stream on both ports. A superblock can begin on the
@@ -2805,9 +2887,62 @@ module fbc_tb;
   endtask
 
   // both ports sending to one slice: each superblock is taken whole, ports granted in turn
+  // 48 superblocks back to back on tile0, all for slice 0. On one line index, a new tag for every
+  // superblock makes each insert evict a dirty line, and a new tag every fourth fills each line
+  // before it is replaced. Spread over 48 line indexes with one tag, they leave 48 dirty lines and
+  // write none, and a second pass into those lines meets a flush. The interval between last beats
+  // is averaged over the last 40 superblocks, after the ingress buffer has filled.
+  task automatic line_write_rate(input int unsigned tag, input int unsigned headers_a_line,
+                                 input logic spread, input int unsigned slot, input logic with_flush);
+    int unsigned first_end;
+    int unsigned writes_before;
+    int unsigned span;
+    string pattern;
+    if (with_flush)
+      pattern = "flush";
+    else if (spread)
+      pattern = "48 lines";
+    else if (headers_a_line == 1)
+      pattern = "every insert evicts";
+    else
+      pattern = "fourth headers";
+    first_end = superblock_end_log.size();
+    writes_before = line_writes;
+    for (int k = 0; k < 48; k++) begin
+      if (spread)
+        void'(queue_superblock(0, (tag << 11) | (k << 5) | (slot << 3), SET_RENDERED + k));
+      else
+        void'(queue_superblock(0, ((tag + k / headers_a_line) << 11) | (21 << 5) | ((k % 4) << 3),
+                               SET_RENDERED + k));
+    end
+    if (with_flush) begin
+      wait_cycles(200);
+      reg_write(REG_CTRL, 32'h3);
+    end
+    wait_sent();
+    span = superblock_end_log[first_end + 47] - superblock_end_log[first_end + 7];
+    wait_idle(20000);
+    $display("%0d line writes in 48 superblocks (%s): %.2f cycles a superblock", line_writes - writes_before,
+             pattern, real'(span) / 40.0);
+    if (span != 40 * 128)
+      bench_error($sformatf("superblocks with line writes taken %.2f cycles apart, not 128.00", real'(span) / 40.0));
+  endtask
+
+  task automatic run_line_rates();
+    for (int port = 0; port < 2; port++)
+      l2_response_delay[port] = 1;
+    line_write_rate(1, 1, 0, 0, 0);
+    line_write_rate(64, 4, 0, 0, 0);
+    line_write_rate(100, 1, 1, 0, 0);
+    line_write_rate(100, 1, 1, 1, 1);
+    set_l2_normal();
+  endtask
+
   task automatic run_same_slice();
+    watchdog_cycles = 64000;
     power_up(20);
     configure();
+    run_line_rates();
     tile_scramble = 1;
     alternation_check_on = 1;
     for (int i = 0; i < 24; i++) begin
@@ -3120,6 +3255,10 @@ module fbc_tb;
     write_effect_cycle = NEVER;
     enable_off_cycle = NEVER;
     enable_edge_starts = 0;
+    enable_reset_cycle = NEVER;
+    enable_latest_write_edge = 0;
+    enable_latest_reset_edge = 0;
+    enable_late_starts = 0;
     frame_error_cycle = NEVER;
     for (int s = 0; s < 8; s++) begin
       lookup_slice_count[s] = 0;
