@@ -117,11 +117,13 @@ module fbc_tile_rx (
   // Ready grants
   // A grant holds a slot from the edge that sets grant_q until its beat
   // leaves the head register or the port register shows no beat, three
-  // edges later. With ENABLE low we grant only while a beat of the current
-  // superblock is still owed, counting every grant in flight as used.
+  // edges later. With ENABLE low we grant only inside a superblock that has
+  // begun, while its beats taken and the grants in flight are fewer than 32.
+  // The sum is six bits wide so that it cannot wrap at the end of the
+  // superblock, and an idle port, whose count is 0, closes at once.
   wire [2:0] slots_kept = slots_q - {2'd0, take_q} - {2'd0, unused};
-  wire [4:0] beat_projected = beat_next + {4'd0, grant_q} + {4'd0, ready_q};
-  wire       open_next = (beat_projected != 5'd0) | enable;
+  wire [5:0] beats_owed = {1'b0, beat_next} + {5'd0, grant_q} + {5'd0, ready_q};
+  wire       open_next = enable | ((beat_next != 5'd0) & (beats_owed < 6'd32));
   wire       grant_next = (slots_kept != SLOTS) & open_next;
 
   always @(posedge clk) begin
