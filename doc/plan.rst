@@ -56,6 +56,23 @@ cycles is 60 bytes a cycle, against the two AXI ports' 64. Raw content needs
 so the tile ports then run at most at 64/65 of full rate. The throughput goal
 of at least 62.7 bytes a cycle is measured on rendered content.
 
+Each slice's output link has four credits, one chunk, and a credit comes back
+10 cycles after its beat, so the link sends at most one chunk every 10 cycles
+(12.8 chunks in a superblock's 128 cycles at P = 2). A header line write
+(an eviction, a fourth header or a flush step) takes one of those chunk slots.
+In the worst case the line becomes ready just after a body chunk, waits 6
+cycles at the chunk boundary for credits, sends its 4 beats, and the next body
+beat waits 6 more cycles for the line's credits, so ``body_ready`` is low for
+16 cycles. In that time the coder finishes at most P subblocks, whose codes
+never exceed their 64 raw bytes, so it pushes at most 4P beats into the
+packer's beat queue. The queue's advance is decided a cycle ahead and keeps
+room for one more cycle of pushes (one beat, two at P = 4), which makes 5
+entries at P = 1, 9 at P = 2 and 18 at P = 4. Rounded up to a power of two for
+its pointers, the queue holds 8P beats (8, 16 and 32), so a line write never
+stops coding. At P = 4 the link itself carries only 6.4 chunks in a
+superblock's 64 cycles, so there the link and not the queue limits large
+bodies.
+
 Slice
 -----
 

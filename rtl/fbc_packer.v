@@ -47,7 +47,9 @@ module fbc_packer #(
 
   localparam LANES = (PIXELS_PER_CYCLE == 4) ? 2 : 1;
   localparam WINDOW = 128 * (LANES + 1);
-  localparam POINTER_BITS = (PIXELS_PER_CYCLE == 4) ? 3 : 2;
+  // 8 * PIXELS_PER_CYCLE entries, so that a header line write on the output
+  // link never stops coding
+  localparam POINTER_BITS = (PIXELS_PER_CYCLE == 4) ? 5 : (PIXELS_PER_CYCLE == 2) ? 4 : 3;
   localparam DEPTH = 1 << POINTER_BITS;
 
   reg advance_enable;
@@ -174,7 +176,7 @@ module fbc_packer #(
   reg    [1:0] queue_pad [0:DEPTH-1];
   reg  [POINTER_BITS-1:0] write_pointer;
   reg  [POINTER_BITS-1:0] read_pointer;
-  reg              [3:0] queue_count;
+  reg   [POINTER_BITS:0] queue_count;
   wire [POINTER_BITS-1:0] write_second = write_pointer + 1'b1;
   wire [POINTER_BITS-1:0] push_step;
 
@@ -208,7 +210,7 @@ module fbc_packer #(
   // Output side
   reg  [1:0] pad_left;
   reg        started;
-  wire       head_valid = (queue_count != 4'd0);
+  wire       head_valid = (queue_count != 0);
   wire       head_first = queue_first[read_pointer];
   wire       head_last = queue_last[read_pointer];
   wire [1:0] head_pad = queue_pad[read_pointer];
@@ -223,7 +225,7 @@ module fbc_packer #(
     if (!rst_n) begin
       write_pointer <= {POINTER_BITS{1'b0}};
       read_pointer <= {POINTER_BITS{1'b0}};
-      queue_count <= 4'd0;
+      queue_count <= 0;
       pad_left <= 2'd0;
       started <= 1'b0;
     end else begin
@@ -231,7 +233,7 @@ module fbc_packer #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      queue_count <= queue_count + {2'd0, push_count} - {3'd0, pop};
+      queue_count <= queue_count + {{(POINTER_BITS-1){1'b0}}, push_count} - {{POINTER_BITS{1'b0}}, pop};
       if (start_offer & sb_start_ready) begin
         started <= 1'b1;
       end else if (pop & head_last) begin
@@ -290,7 +292,7 @@ module fbc_packer #(
   // Advance: room in the queue for the next cycle's pushes, and no header
   // about to complete while the previous one still waits. Being a register,
   // it leaves a cycle for its fan-out over the pipeline's enables.
-  wire [3:0] count_next = queue_count + {2'd0, push_count} - {3'd0, pop};
+  wire [POINTER_BITS:0] count_next = queue_count + {{(POINTER_BITS-1){1'b0}}, push_count} - {{POINTER_BITS{1'b0}}, pop};
   reg        idle;
 
   always @(posedge clk) begin
@@ -300,7 +302,7 @@ module fbc_packer #(
     end else begin
       advance_enable <= (count_next + LANES <= DEPTH) & ~(hold_full & header_word_pending);
       idle <= ingress_idle & staging_idle & coding_idle & ~stage_valid & ~stage_end &
-              (count_next == 4'd0) & ~in_pad & ~hold_full;
+              (count_next == 0) & ~in_pad & ~hold_full;
     end
   end
 
