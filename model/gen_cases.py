@@ -343,6 +343,12 @@ def mixed_superblocks():
     return superblocks
 
 
+def sized_superblocks():
+    """Every subblock coded at 44, 52, 56 or 60 bytes, so bodies of exactly 11, 13, 14 and 15 chunks."""
+    rng = random.Random(15)
+    return [sum_superblock(rng, [2 * size - 28]) for size in (44, 52, 56, 60)]
+
+
 def raw_superblocks():
     rng = random.Random(32)
     return [random_superblock(rng) for s in range(32)]
@@ -494,6 +500,9 @@ MIXED_TEXT = ("directed cases: flat superblocks (all 0, all 255, flat subblocks)
 
 RAW_TEXT = "uniform random bytes, so every subblock is raw."
 
+SIZED_TEXT = ("every subblock of a superblock coded at one size, 44, 52, 56 or 60 "
+              "bytes, for bodies of exactly 11, 13, 14 and 15 chunks.")
+
 
 def generate():
     """Return every generated file as {path under tests/cases: text}."""
@@ -504,6 +513,7 @@ def generate():
     files.update(case_files("small", SMALL_TEXT, small))
     files.update(case_files("mixed", MIXED_TEXT, mixed_superblocks()))
     files.update(case_files("raw", RAW_TEXT, raw_superblocks()))
+    files.update(case_files("sized", SIZED_TEXT, sized_superblocks()))
     files.update(evict_sequence(small))
     return files
 

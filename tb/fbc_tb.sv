@@ -33,6 +33,7 @@ module fbc_tb;
   localparam int SET_SMALL = 128;
   localparam int SET_RAW = 136;
   localparam int SET_MIXED = 168;
+  localparam int SET_SIZED = 232;
 
   // register offsets
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -2856,21 +2857,109 @@ module fbc_tb;
     end
   endtask
 
-  // incompressible content
-  task automatic run_raw();
-    real rate;
-    power_up(20);
-    configure();
-    set_rate_window(320 * 32);
-    stream(0, 320, SET_RAW, 32);
+  // W beats on axi0 in the first 64 cycles with wready high, once armed
+  logic w_window_armed;
+  int unsigned w_window_cycles;
+  int unsigned w_window_beats;
+
+  always @(posedge clk) begin
+    if (w_window_armed && (w_window_cycles != 0 || axi0_wready) && w_window_cycles < 64) begin
+      w_window_cycles <= w_window_cycles + 1;
+      if (axi0_wvalid && axi0_wready)
+        w_window_beats <= w_window_beats + 1;
+    end
+  end
+
+  // Both ports stream count superblocks of consecutive numbers, port 1's numbers
+  // alignment apart from port 0's modulo 8. The window skips the first quarter of
+  // the beats, while the slices' buffers fill, and the last eighth. w_bytes is what
+  // W carried on both ports in the window.
+  task automatic aligned_streams(input int unsigned first, input int unsigned alignment, input int unsigned count,
+                                 input int unsigned set_first, input int unsigned set_count,
+                                 output real rate, output real w_bytes);
+    longint unsigned beats;
+    beats = 2 * count * 32;
+    rate_start_beats = beats_total + beats / 4;
+    rate_end_beats = beats_total + beats - beats / 8;
+    rate_start_cycle = NEVER;
+    rate_end_cycle = NEVER;
+    for (int unsigned i = 0; i < count; i++) begin
+      void'(queue_superblock(0, first + i, set_first + i % set_count));
+      void'(queue_superblock(1, first + 512 + alignment + i, set_first + (i + 7) % set_count));
+    end
     wait_sent();
     rate = tile_rate();
-    $display("raw: %.3f W beats a cycle on each AXI port in the rate window",
-             real'(rate_end_writes - rate_start_writes) / real'(rate_end_cycle - rate_start_cycle));
-    finish_traffic("raw");
+    w_bytes = real'(rate_end_writes - rate_start_writes) * 64.0 / real'(rate_end_cycle - rate_start_cycle);
+    wait_idle(20000);
+  endtask
+
+  // output side rate: W after a long stall, bodies of 11 to 15 chunks, raw content
+  task automatic run_w_rate();
+    real rate;
+    real w_bytes;
+    real raw_tile;
+    real raw_tile_worst;
+    real raw_w_worst;
+    int unsigned chunks [4] = '{11, 13, 14, 15};
+    watchdog_cycles = 60000;
+    power_up(20);
+    configure();
+    for (int port = 0; port < 2; port++)
+      l2_response_delay[port] = 2;
+
+    // two raw superblocks for each slice of axi0 wait behind wready low for 600 cycles
+    w_window_armed = 0;
+    w_window_cycles = 0;
+    w_window_beats = 0;
+    l2_hold_wready[0] = 1;
+    for (int j = 0; j < 2; j++) begin
+      for (int id = 0; id < 4; id++)
+        void'(queue_superblock(id % 2, 8 * j + slice_of_id(0, id), SET_RAW + 4 * j + id));
+    end
+    wait_cycles(600);
+    w_window_armed = 1;
+    l2_hold_wready[0] = 0;
+    while (w_window_cycles < 64)
+      @(posedge clk);
+    w_window_armed = 0;
+    wait_idle(20000);
+    $display("w_rate: %0d W beats on axi0 in the first 64 cycles after a 600-cycle wready stall", w_window_beats);
+    if (w_window_beats != 64)
+      bench_error($sformatf("W carried %0d beats in the first 64 cycles of wready high, expected 64", w_window_beats));
+
+    // bodies of exactly 11, 13, 14 and 15 chunks
+    for (int size = 0; size < 4; size++) begin
+      aligned_streams(1024 * (size + 1), 1, 96, SET_SIZED + size, 1, rate, w_bytes);
+      $display("w_rate: bodies of %0d chunks: %.2f bytes a cycle at the tile ports, %.2f on W", chunks[size], rate,
+               w_bytes);
+      $display("FIGURE body%0d_tile_bytes_per_cycle %.2f", chunks[size], rate);
+      if (rate < 62.7)
+        bench_error($sformatf("bodies of %0d chunks: tile ports carried %.2f bytes a cycle, below the specification's 62.7",
+                              chunks[size], rate));
+    end
+
+    // Random pixels at each alignment of the two ports' numbers modulo 8, where
+    // alignments 4 apart take the same numbers again as new versions. A run this
+    // short cannot fill the slices' buffers at raw content's 1 byte a cycle of
+    // excess, so the tile rate is also taken as the W rate allows it in steady
+    // state, 1,024 bytes in for every 1,040 out.
+    raw_tile_worst = 1000.0;
+    raw_w_worst = 1000.0;
+    for (int unsigned alignment = 0; alignment < 8; alignment++) begin
+      aligned_streams(8192 + 1024 * (alignment % 4), alignment, 48, SET_RAW, 32, rate, w_bytes);
+      raw_tile = (w_bytes * 1024.0 / 1040.0 < rate) ? w_bytes * 1024.0 / 1040.0 : rate;
+      $display("w_rate: raw content, port alignment %0d: %.2f bytes a cycle at the tile ports, %.2f on W, steady %.2f",
+               alignment, rate, w_bytes, raw_tile);
+      if (raw_tile < raw_tile_worst)
+        raw_tile_worst = raw_tile;
+      if (w_bytes < raw_w_worst)
+        raw_w_worst = w_bytes;
+    end
+    finish_traffic("w_rate");
     check_counters();
-    $display("FIGURE raw_tile_bytes_per_cycle %.2f", rate);
-    $display("FIGURE raw_compression_ratio %.3f", real'(superblocks_taken) * 1024.0 / real'(strobed_bytes));
+    $display("FIGURE w_beats_after_stall %0d", w_window_beats);
+    $display("FIGURE raw_w_bytes_per_cycle %.2f", raw_w_worst);
+    $display("FIGURE raw_tile_bytes_per_cycle %.2f", raw_tile_worst);
   endtask
 
   // lookups of a superblock whose body is held back at the L2
@@ -3140,7 +3229,8 @@ module fbc_tb;
     load_set("rendered", SET_RENDERED, SET_SMALL - SET_RENDERED);
     load_set("small", SET_SMALL, SET_RAW - SET_SMALL);
     load_set("raw", SET_RAW, SET_MIXED - SET_RAW);
-    load_set("mixed", SET_MIXED, MAX_CASES - SET_MIXED);
+    load_set("mixed", SET_MIXED, SET_SIZED - SET_MIXED);
+    load_set("sized", SET_SIZED, MAX_CASES - SET_SIZED);
 
     fork
       run_clock();
@@ -3157,7 +3247,7 @@ module fbc_tb;
       "axi_stall": run_axi_stall();
       "flush_evict": run_flush_evict();
       "same_slice": run_same_slice();
-      "raw": run_raw();
+      "w_rate": run_w_rate();
       "pending": run_pending();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase

@@ -12,7 +12,7 @@ import fbc_model as fbc  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = os.path.join(REPO, "tests", "cases")
-SETS = ["rendered", "small", "mixed", "raw"]
+SETS = ["rendered", "small", "mixed", "raw", "sized"]
 
 fresh = {}
 
@@ -127,6 +127,10 @@ class SetContents(unittest.TestCase):
             self.assertEqual(header, fbc.make_header([64] * 16))
             self.assertEqual(slot, b"".join(p.to_bytes(4, "little") for k in range(16)
                                             for p in fbc.subblock_pixels(pixels, k)))
+
+    def test_sized_bodies_fill_exact_chunks(self):
+        totals = [(header >> 112) & 0x7FF for pixels, slot, header in load_set("sized")]
+        self.assertEqual(totals, [704, 832, 896, 960])
 
     def test_rendered_compresses_like_render_output(self):
         superblocks = load_set("rendered")
