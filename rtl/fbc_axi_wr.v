@@ -1,14 +1,15 @@
 // AXI4 write engine for four slice output links.
-// Every link fills its own 64-byte chunk buffer, four 16-byte slots, straight
-// from the slice pins, and complete chunks are issued round-robin as two-beat
-// bursts, the address into the AW stage register and the data through a small
-// queue of issued links into the W stage register, so W can carry a beat every
-// cycle. The stage registers sit with the engine in the band and hand over to
-// a two-entry register slice per channel in the south strip, which alone sees
-// the ready pins and reports its room from registers. Each W beat frees two
-// slots and returns two credits, write responses go back to their link by ID,
-// and while quiesce is set we begin no new write, finish those begun on the
-// bus with zero strobes and collect every response.
+// Every link fills its own ring of six 16-byte slots straight from the slice
+// pins, enough for one chunk waiting for W and half of the next, and complete
+// chunks are issued round-robin as two-beat bursts, the address into the AW
+// stage register and the data through a small queue of issued links into the
+// W stage register, so W can carry a beat every cycle. The stage registers sit
+// with the engine in the band and hand over to a two-entry register slice per
+// channel in the south strip, which alone sees the ready pins and reports its
+// room from registers. Each W beat returns two credits as it enters the W
+// stage and frees its two slots a cycle later, write responses go back to
+// their link by ID, and while quiesce is set we begin no new write, finish
+// those begun on the bus with zero strobes and collect every response.
 module fbc_axi_wr (
   input            clk,
   input            rst_n,
@@ -57,30 +58,47 @@ module fbc_axi_wr (
     quiesce_q <= quiesce;
   end
 
+  // Chunk buffer size
+  // Each link has a ring of PAIRS slot pairs, one W beat each, and a chunk
+  // takes two consecutive pairs from the head. The slice starts with 4
+  // credits, and we pulse the other CREDITS - 4 after our reset, so that
+  // the slice can send the next chunk while the last one waits for W.
+  localparam PAIRS = 3;
+  localparam SLOTS = 2 * PAIRS;
+  localparam CREDITS = 6;
+  localparam [2:0] EXTRA_CREDITS = CREDITS - 4;
+
   wire [3:0]  release_low;
   wire [3:0]  release_high;
+  wire [7:0]  load_onehot;
   reg  [3:0]  picked_q;
 
   // Chunk buffers
   wire [3:0]  chunk_complete;
   wire [3:0]  slots_empty;
   wire [33:0] chunk_addr [0:3];
-  wire [255:0] beat_data [0:7];
-  wire [31:0] beat_strb [0:7];
+  wire [255:0] pair_data [0:4*PAIRS-1];
+  wire [31:0] pair_strb [0:4*PAIRS-1];
+  wire [PAIRS-1:0] head_pair [0:3];
+  wire [PAIRS-1:0] second_pair [0:3];
 
   genvar k;
   genvar s;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_link
-      reg  [3:0] slot_valid_q;
-      reg  [1:0] fill_q;
-      reg  [2:0] owed_q;
-      reg        credit_q;
-      wire [127:0] slot_data [0:3];
-      wire [3:0]   slot_strb;
-      wire [3:0]   slot_open;
+      reg  [SLOTS-1:0] slot_valid_q;
+      reg  [2:0]       fill_q;
+      reg  [1:0]       fill_beat_q;
+      reg              fill_chunk_q;
+      reg  [PAIRS-1:0] head_q;
+      reg              head_chunk_q;
+      reg  [2:0]       owed_q;
+      reg              credit_q;
+      wire [127:0]     slot_data [0:SLOTS-1];
+      wire [SLOTS-1:0] slot_strb;
+      wire [SLOTS-1:0] slot_open;
 
-      for (s = 0; s < 4; s = s + 1) begin : g_slot
+      for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
         wire         slot_clk;
         reg  [127:0] data_q;
         reg          strb_q;
@@ -105,44 +123,79 @@ module fbc_axi_wr (
         assign slot_strb[s] = strb_q;
       end
 
-      // Chunk address, written with slot 0
-      reg [33:0] addr_q;
-      always @(posedge g_slot[0].slot_clk) begin
-        addr_q <= link_out_addr[34*k +: 34];
+      // Chunk addresses, one for the chunk at the head and one for the next,
+      // each written with the first beat of its chunk
+      wire        first_open = (fill_beat_q == 2'd0) & (slot_open != {SLOTS{1'b0}});
+      wire [1:0]  addr_open = {first_open & fill_chunk_q, first_open & ~fill_chunk_q};
+
+      for (s = 0; s < 2; s = s + 1) begin : g_addr
+        wire        addr_clk;
+        reg  [33:0] addr_q;
+
+        fbc_clock_gate u_addr_gate (
+          .clk         (clk),
+          .enable      (addr_open[s]),
+          .test_enable (scan_en),
+          .gated_clk   (addr_clk)
+        );
+
+        always @(posedge addr_clk) begin
+          addr_q <= link_out_addr[34*k +: 34];
+        end
       end
 
       // Slot occupancy
-      wire [3:0] slot_fill = link_out_valid[k] ? (4'd1 << fill_q) : 4'd0;
-      wire [3:0] slot_free = {{2{release_high[k]}}, {2{release_low[k]}}};
+      wire [PAIRS-1:0] second_q = {head_q[PAIRS-2:0], head_q[PAIRS-1]};
+      wire [PAIRS-1:0] pair_free = ({PAIRS{release_low[k]}} & head_q) | ({PAIRS{release_high[k]}} & second_q);
+      wire [SLOTS-1:0] slot_fill = link_out_valid[k] ? ({{(SLOTS-1){1'b0}}, 1'b1} << fill_q) : {SLOTS{1'b0}};
+      wire [SLOTS-1:0] slot_free;
+      wire [PAIRS-1:0] pair_full;
+
+      for (s = 0; s < PAIRS; s = s + 1) begin : g_pair
+        assign slot_free[2*s +: 2] = {2{pair_free[s]}};
+        assign pair_full[s] = slot_valid_q[2*s] & slot_valid_q[2*s + 1];
+        assign pair_data[PAIRS*k + s] = {slot_data[2*s + 1], slot_data[2*s]};
+        assign pair_strb[PAIRS*k + s] = {{16{slot_strb[2*s + 1]}}, {16{slot_strb[2*s]}}};
+      end
 
       // Credits owed to the slice, one pulse a cycle
-      wire credit_now = (owed_q != 3'd0) | release_low[k] | release_high[k];
-      wire [2:0] owed_add = (release_low[k] | release_high[k]) ? 3'd2 : 3'd0;
+      wire pair_loaded = load_onehot[2*k] | load_onehot[2*k + 1];
+      wire credit_now = (owed_q != 3'd0) | pair_loaded;
+      wire [2:0] owed_add = pair_loaded ? 3'd2 : 3'd0;
 
       always @(posedge clk) begin
         if (!reset_n_q) begin
-          slot_valid_q <= 4'd0;
-          fill_q       <= 2'd0;
-          owed_q       <= 3'd0;
+          slot_valid_q <= {SLOTS{1'b0}};
+          fill_q       <= 3'd0;
+          fill_beat_q  <= 2'd0;
+          fill_chunk_q <= 1'b0;
+          head_q       <= {{(PAIRS-1){1'b0}}, 1'b1};
+          head_chunk_q <= 1'b0;
+          owed_q       <= EXTRA_CREDITS;
           credit_q     <= 1'b0;
         end else begin
           slot_valid_q <= (slot_valid_q & ~slot_free) | slot_fill;
-          fill_q       <= fill_q + {1'b0, link_out_valid[k]};
+          if (link_out_valid[k]) begin
+            fill_q       <= (fill_q == SLOTS - 1) ? 3'd0 : fill_q + 3'd1;
+            fill_beat_q  <= fill_beat_q + 2'd1;
+            fill_chunk_q <= fill_chunk_q ^ (fill_beat_q == 2'd3);
+          end
+          if (release_high[k]) begin
+            head_q       <= {second_q[PAIRS-2:0], second_q[PAIRS-1]};
+            head_chunk_q <= ~head_chunk_q;
+          end
           owed_q       <= owed_q + owed_add - {2'd0, credit_now};
           credit_q     <= credit_now;
         end
       end
 
-      assign chunk_complete[k] = (slot_valid_q == 4'hf) & ~picked_q[k];
-      assign slots_empty[k]    = (slot_valid_q == 4'h0);
-      assign chunk_addr[k]     = addr_q;
+      assign chunk_complete[k] = ((head_q & pair_full) != {PAIRS{1'b0}}) & ((second_q & pair_full) != {PAIRS{1'b0}})
+                                 & ~picked_q[k];
+      assign slots_empty[k]    = (slot_valid_q == {SLOTS{1'b0}});
+      assign chunk_addr[k]     = head_chunk_q ? g_addr[1].addr_q : g_addr[0].addr_q;
+      assign head_pair[k]      = head_q;
+      assign second_pair[k]    = second_q;
       assign link_out_credit[k] = credit_q;
-
-      // Beat 0 is bytes 0 to 31 of the chunk, beat 1 bytes 32 to 63
-      assign beat_data[2*k]     = {slot_data[1], slot_data[0]};
-      assign beat_data[2*k + 1] = {slot_data[3], slot_data[2]};
-      assign beat_strb[2*k]     = {{16{slot_strb[1]}}, {16{slot_strb[0]}}};
-      assign beat_strb[2*k + 1] = {{16{slot_strb[3]}}, {16{slot_strb[2]}}};
     end
   endgenerate
 
@@ -268,15 +321,21 @@ module fbc_axi_wr (
   end
 
   // Wide beat multiplexer
+  // Beat 0 of a chunk is the link's head pair and beat 1 the pair after it.
   reg [255:0] beat_mux;
   reg [31:0]  strb_mux;
+  reg         pair_pick;
   integer j;
+  integer p;
   always @(*) begin
     beat_mux = 256'd0;
     strb_mux = 32'd0;
-    for (j = 0; j < 8; j = j + 1) begin
-      beat_mux = beat_mux | ({256{next_onehot[j]}} & beat_data[j]);
-      strb_mux = strb_mux | ({32{next_onehot[j]}} & beat_strb[j]);
+    for (j = 0; j < 4; j = j + 1) begin
+      for (p = 0; p < PAIRS; p = p + 1) begin
+        pair_pick = (next_onehot[2*j] & head_pair[j][p]) | (next_onehot[2*j + 1] & second_pair[j][p]);
+        beat_mux = beat_mux | ({256{pair_pick}} & pair_data[PAIRS*j + p]);
+        strb_mux = strb_mux | ({32{pair_pick}} & pair_strb[PAIRS*j + p]);
+      end
     end
   end
 
@@ -339,6 +398,12 @@ module fbc_axi_wr (
   wire w_offer = stage_valid_q & (~quiesce_q | (w_release_q & ~w_taken_q));
   assign w_take = w_offer & w_space;
   wire stage_load = (~stage_valid_q | w_take) & next_ready;
+
+  // Credits go back on the load itself, a cycle before the slots are freed.
+  // A beat sent on such a credit passes the credit register, the slice's
+  // input register, its credit count and its output register before it
+  // reaches a slot, so the slot is free three cycles before it arrives.
+  assign load_onehot = {8{stage_load}} & next_onehot;
 
   always @(posedge clk) begin
     if (!reset_n_q) begin

@@ -80,7 +80,8 @@ module tb_axi_wr;
 
   // Slice output links
   // A slice starts with 4 credits, sees each credit pulse through its input
-  // register and sends a beat from its output register.
+  // register and sends a beat from its output register. The engine's first
+  // two pulses after reset raise it to the 6 slots of its chunk buffer.
   reg  [3:0]   out_valid_q = 0;
   reg  [3:0]   out_strb_q = 0;
   reg  [33:0]  out_addr_q [0:3];
@@ -112,7 +113,7 @@ module tb_axi_wr;
         credit_in_q[k] <= link_credit[k];
         if (credit_in_q[k])
           credits[k] = credits[k] + 1;
-        if (credits[k] > 4)
+        if (credits[k] > 6)
           fail("more output credits returned than beats sent");
         if (credits[k] > 0 && sent_beats[k] < 4 * queued[k] && ($urandom % 100) < send_percent) begin
           beat = sent_beats[k] % 4;
