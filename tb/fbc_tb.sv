@@ -529,6 +529,7 @@ module fbc_tb;
   int unsigned version_first_write [VERSION_SLOTS];
   int unsigned version_body_done [VERSION_SLOTS];
   int unsigned version_memory_done [VERSION_SLOTS];
+  logic version_line_full [VERSION_SLOTS];
   logic [15:0] version_written [VERSION_SLOTS];
   logic [15:0] version_answered [VERSION_SLOTS];
   logic version_lost [VERSION_SLOTS];
@@ -569,6 +570,7 @@ module fbc_tb;
     version_first_write[slot] = NEVER;
     version_body_done[slot] = NEVER;
     version_memory_done[slot] = NEVER;
+    version_line_full[slot] = 0;
     version_written[slot] = 0;
     version_answered[slot] = 0;
     version_lost[slot] = 0;
@@ -998,8 +1000,13 @@ module fbc_tb;
     end else if (wait_kind[port][id][index] == KIND_LINE) begin
       for (int k = 0; k < 4; k++) begin
         slot = wait_line_slots[port][id][index][k];
-        if (slot != NEVER && version_memory_done[slot] == NEVER)
+        if (slot != NEVER && version_memory_done[slot] == NEVER) begin
           version_memory_done[slot] = when;
+          version_line_full[slot] = wait_line_slots[port][id][index][0] != NEVER
+                                    && wait_line_slots[port][id][index][1] != NEVER
+                                    && wait_line_slots[port][id][index][2] != NEVER
+                                    && wait_line_slots[port][id][index][3] != NEVER;
+        end
       end
     end
   endfunction
@@ -1031,9 +1038,12 @@ module fbc_tb;
       begun = version_first_write[slot] != NEVER && version_first_write[slot] <= accepted + 2;
       if (version_body_done[slot] == NEVER || version_body_done[slot] + PENDING_SLACK >= accepted)
         allow_pending = 1;
+      // A full line is clean once written, so another tag takes it without a write, in an
+      // insert that may wait for that write's response and then for the slice's own SRAM
+      // cycles. Its headers may then hit for as long as a header may take to complete.
       if (version_body_done[slot] != NEVER && version_body_done[slot] < seen) begin
         if (!(line_taken(slot, accepted, 1) && version_memory_done[slot] != NEVER
-              && version_memory_done[slot] + RESPONSE_SLACK < accepted))
+              && version_memory_done[slot] + (version_line_full[slot] ? PENDING_SLACK : RESPONSE_SLACK) < accepted))
           allow_hit[v] = 1;
       end
       if (line_taken(slot, accepted + 2, 0) && version_memory_done[slot] != NEVER
