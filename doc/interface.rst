@@ -528,9 +528,13 @@ leave reset no later than the slice does.
 Output link. A chunk is four beats, beat 0 first, with the same address and
 ``link_out_last`` on beat 3. The slice sends a beat only when it holds a
 credit. It starts with 4 credits after reset and gets one back for each
-``link_out_credit`` pulse. The top returns a ``link_out_resp`` pulse for each
-write response with the slice's ID, in the order the L2 gave them, which is
-the order the slice sent its chunks.
+``link_out_credit`` pulse. The top's chunk buffer holds 6 beats a link, so
+the top pulses ``link_out_credit`` twice in the first cycles after its own
+reset, which ends no earlier than the slice's, and after that once for each
+beat that it moves from the buffer toward W. The slice's count can hold up
+to 7. The top returns a ``link_out_resp`` pulse for each write response with
+the slice's ID, in the order the L2 gave them, which is the order the slice
+sent its chunks.
 
 Lookup. ``lookup_req_valid`` is high for at most one slice in a cycle.
 ``lookup_rsp_valid`` follows three cycles after ``lookup_req_valid``, with the

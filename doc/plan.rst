@@ -53,8 +53,12 @@ The output side carries the bodies. An average body of at most 15 chunks
 (960 bytes) holds the full rate: 8 slices times 15 chunks of 64 bytes in 128
 cycles is 60 bytes a cycle, against the two AXI ports' 64. Raw content needs
 1,024 bytes of body and a quarter of a header line, 1,040 bytes a superblock,
-so the tile ports then run at most at 64/65 of full rate. The throughput goal
-of at least 62.7 bytes a cycle is measured on rendered content.
+so the tile ports then run at most at 64/65 of full rate (63.0 bytes a cycle).
+The throughput goal of at least 62.7 bytes a cycle is measured on rendered
+content. The bench run ``w_rate`` holds the output side to these figures with
+bodies of exactly 11, 13, 14 and 15 chunks, and with raw content at each
+alignment of the two tile ports' superblock numbers modulo 8 (see AXI
+bandwidth below).
 
 Slice
 -----
@@ -164,18 +168,59 @@ Unit                             Job
 AXI bandwidth
 ~~~~~~~~~~~~~
 
-Each AXI port serves four slices. A chunk is two 256-bit W beats, and each
-engine keeps one 64-byte chunk buffer for each of its four links, filled in
-parallel from the 128-bit links, so W can carry a beat every cycle. At P = 2
+Each AXI port serves four slices. A chunk is two 256-bit W beats. At P = 2
 and the full tile rate, a port must carry the chunks of four slices'
 superblocks every 128 cycles. At a compression ratio of 2, that is about 8
 chunks a superblock, 32 chunks or 64 W beats in 128 cycles, half of the
 port. A raw stream needs 16.25 chunks a superblock, 130 beats in 128 cycles,
 which is the 64/65 limit above.
 
-The link from a slice to its chunk buffer returns a credit for each 16-byte
-beat as its W beat leaves, so a link can refill half of its buffer while the
-other half is still sent.
+Each engine keeps a ring of six 16-byte slots for each of its four links,
+filled in parallel from the 128-bit links. A chunk takes two slot pairs from
+the head of the ring, one pair for each W beat, so one chunk can wait for W
+while half of the next is already in. The link has one credit for each slot.
+The slice starts with 4 credits after reset, and the engine pulses
+``link_out_credit`` twice more once its own reset ends, which is one cycle
+after the slices leave theirs. A W beat returns its two credits, one pulse a
+cycle, from the edge on which it enters the W stage, and frees its two slots
+on the next edge. A beat sent on such a credit reaches the chunk buffer four
+edges after the beat that freed it entered the W stage:
+
+===== ==============================================================
+Edge  Register
+===== ==============================================================
+0     W stage loads a beat, engine credit register pulses
+1     Slice credit input register
+2     Slice credit count
+3     Slice output register (``link_out_valid``)
+4     Chunk buffer slot
+===== ==============================================================
+
+A chunk whose fourth beat reaches its slot on edge t is issued in that
+cycle, its link is selected for W on edge t + 1, and its first beat enters the
+W stage on edge t + 2. With six credits, a link that sends without pause
+already has two beats of the next chunk in its ring when a chunk enters the W
+stage on edge 0. The first W beat's two credits bring the other two beats on
+edges 4 and 5, and the next
+chunk's first beat enters the W stage on edge 7. One link thus sends a chunk
+every 7 cycles, 9.1 bytes a cycle, more than the 8.1 bytes a cycle of a slice
+coding raw content, and the four links of a port offer 8 W beats in 7 cycles,
+more than W can take. When the L2 has held ``wready`` low, every link waits
+with its six slots full, 12 W beats in all, which covers the 7 cycles until
+the first refilled chunk.
+
+The first design had one 64-byte chunk buffer of four slots per link and
+returned credits one edge after the load, so a link sent a chunk only every 10
+cycles and the four links of a port offered 0.8 W beats a cycle. Bench run
+``w_rate`` on that RTL (commit 6f8022b) counted 52 W beats in the first 64
+cycles after a stall of 600 cycles, bodies of 14 and 15 chunks ran at 58.4
+and 53.9 bytes a cycle at the tile ports, and raw content left W at 51.2
+bytes a cycle, which holds the tile ports at 50.4. On the six-slot ring it
+counts 64 beats, 64.0 bytes a cycle at every body size, and both W ports
+busy in every cycle on raw content at each port alignment, which is the
+limit of 63.0 above. The two extra slots a link and the wider beat
+multiplexer take each engine from 8,221 to 10,489 synthesized cells and the
+top from 35,822 to 40,362 (flow/scripts/synth.tcl on commit 3e1d195).
 
 Port registers and the south strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
