@@ -61,22 +61,19 @@ bodies of exactly 11, 13, 14 and 15 chunks, and with raw content at each
 alignment of the two tile ports' superblock numbers modulo 8 (see AXI
 bandwidth below).
 
-Each slice's output link has four credits, one chunk, and a credit comes back
-10 cycles after its beat, so the link sends at most one chunk every 10 cycles
-(12.8 chunks in a superblock's 128 cycles at P = 2). A header line write
-(an eviction, a fourth header or a flush step) takes one of those chunk slots.
-In the worst case the line becomes ready just after a body chunk, waits 6
-cycles at the chunk boundary for credits, sends its 4 beats, and the next body
-beat waits 6 more cycles for the line's credits, so ``body_ready`` is low for
-16 cycles. In that time the coder finishes at most P subblocks, whose codes
-never exceed their 64 raw bytes, so it pushes at most 4P beats into the
-packer's beat queue. The queue's advance is decided a cycle ahead and keeps
-room for one more cycle of pushes (one beat, two at P = 4), which makes 5
-entries at P = 1, 9 at P = 2 and 18 at P = 4. Rounded up to a power of two for
-its pointers, the queue holds 8P beats (8, 16 and 32), so a line write never
-stops coding. At P = 4 the link itself carries only 6.4 chunks in a
-superblock's 64 cycles, so there the link and not the queue limits large
-bodies.
+A header line write (an eviction, a fourth header or a flush step) goes out on
+the slice's output link between two body chunks and takes one chunk slot of
+the link, 7 cycles when the link sends without pause (see AXI bandwidth
+below). ``body_ready`` is low for that slot, and the packer's beat queue must
+take what the coder pushes meanwhile. At P = 1 and 2 the coder finishes at
+most one subblock in 7 cycles (one every 16/P), whose code never exceeds its
+64 raw bytes, 4 beats. The queue's advance is decided a cycle ahead and keeps
+room for one more beat, so the queue needs 5 entries, and it holds 8. At P = 4
+the link itself, one chunk in 7 cycles or 9.1 bytes a cycle, is below the
+coder's raw rate of 16.2, so there the link and not the queue limits large
+bodies. Bench run ``same_slice`` codes 48 superblocks for one slice with a
+line write after each (evictions, fourth headers and a flush) at exactly 128
+cycles a superblock.
 
 Slice
 -----
@@ -280,13 +277,7 @@ more than W can take. When the L2 has held ``wready`` low, every link waits
 with its six slots full, 12 W beats in all, which covers the 7 cycles until
 the first refilled chunk.
 
-The first design had one 64-byte chunk buffer of four slots per link and
-returned credits one edge after the load, so a link sent a chunk only every 10
-cycles and the four links of a port offered 0.8 W beats a cycle. Bench run
-``w_rate`` on that RTL (commit 6f8022b) counted 52 W beats in the first 64
-cycles after a stall of 600 cycles, bodies of 14 and 15 chunks ran at 58.4
-and 53.9 bytes a cycle at the tile ports, and raw content left W at 51.2
-bytes a cycle, which holds the tile ports at 50.4. On the six-slot ring it
+Bench run ``w_rate``
 counts 64 beats, 64.0 bytes a cycle at every body size, and both W ports
 busy in every cycle on raw content at each port alignment, which is the
 limit of 63.0 above. The two extra slots a link and the wider beat

@@ -47,9 +47,9 @@ module fbc_packer #(
 
   localparam LANES = (PIXELS_PER_CYCLE == 4) ? 2 : 1;
   localparam WINDOW = 128 * (LANES + 1);
-  // 8 * PIXELS_PER_CYCLE entries, so that a header line write on the output
-  // link never stops coding
-  localparam POINTER_BITS = (PIXELS_PER_CYCLE == 4) ? 5 : (PIXELS_PER_CYCLE == 2) ? 4 : 3;
+  // Eight entries, so that a header line write on the output link never
+  // stops coding
+  localparam POINTER_BITS = 3;
   localparam DEPTH = 1 << POINTER_BITS;
 
   reg advance_enable;
@@ -178,15 +178,8 @@ module fbc_packer #(
   reg  [POINTER_BITS-1:0] read_pointer;
   reg   [POINTER_BITS:0] queue_count;
   wire [POINTER_BITS-1:0] write_second = write_pointer + 1'b1;
-  wire [POINTER_BITS-1:0] push_step;
+  wire [POINTER_BITS-1:0] push_step = {{(POINTER_BITS-2){1'b0}}, push_count};
 
-  generate
-    if (POINTER_BITS == 2) begin : g_step_two
-      assign push_step = push_count;
-    end else begin : g_step_wide
-      assign push_step = {{(POINTER_BITS-2){1'b0}}, push_count};
-    end
-  endgenerate
   wire         first_now = first_pending | (push_items & stage_superblock_start);
 
   always @(posedge clk) begin
