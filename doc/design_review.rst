@@ -68,10 +68,14 @@ and medium where a margin or a rate is lost.
        carried a beat every other cycle and the tile ports ran at 65% of rate
        at 70% compression.
      - high
-     - ``fbc_axi_wr`` keeps a 64-byte chunk buffer per link, fills all four in
-       parallel and sends complete chunks as 256-bit bursts.
-     - Bench runs ``test=workload`` (L2 always ready) and ``test=axi_stall``
-       (random stalls, rate reported)
+     - ``fbc_axi_wr`` keeps a ring of six 16-byte slots per link, one credit
+       a slot, fills all four links in parallel and sends complete chunks as
+       256-bit bursts. A W beat returns its credits as it enters the W stage,
+       so one link sends a chunk every 7 cycles and a port's four links offer
+       8 W beats in 7 cycles (doc/plan.rst, AXI bandwidth).
+     - Bench runs ``test=workload`` (L2 always ready), ``test=w_rate`` (W
+       after a 600-cycle ``wready`` stall, bodies of 11 to 15 chunks) and
+       ``test=axi_stall`` (random stalls, rate reported)
    * - R6
      - Raw content needs 1,040 bytes per superblock, 65 bytes a cycle against
        the AXI ports' 64.
@@ -79,7 +83,8 @@ and medium where a margin or a rate is lost.
      - The full rate is promised for bodies of at most 960 bytes on average.
        The throughput goal is measured on rendered content, and the raw rate
        is reported beside it.
-     - Bench runs ``test=workload`` and ``test=raw``
+     - Bench runs ``test=workload`` and ``test=w_rate`` (raw content at each
+       alignment of the two ports' superblock numbers)
    * - R7
      - M6 and M8 both run horizontally, and the two slice rows start 190 um
        apart, which is no multiple of a 5.4 um strap pitch, so the M8 straps

@@ -280,9 +280,8 @@ the first refilled chunk.
 Bench run ``w_rate``
 counts 64 beats, 64.0 bytes a cycle at every body size, and both W ports
 busy in every cycle on raw content at each port alignment, which is the
-limit of 63.0 above. The two extra slots a link and the wider beat
-multiplexer take each engine from 8,221 to 10,489 synthesized cells and the
-top from 35,822 to 40,362 (flow/scripts/synth.tcl on commit 3e1d195).
+limit of 63.0 above. With the six-slot rings and the wider beat multiplexer
+each engine is 10,489 synthesized cells (run ``top_route_10``).
 
 Port registers and the south strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +365,8 @@ grants only while a beat of the current superblock is still owed, counting
 every grant in flight as used, so ENABLE reaches the pins one cycle later
 than before.
 
-The slices and the larger tile buffers take the top from 30,564 to 35,773
-synthesized cells (each AXI engine from 6,896 to 8,223, each tile port from
-2,626 to 3,882; flow/scripts/synth.tcl on commit 2bdfe2a). That is over the
+The top is 40,454 synthesized cells (each AXI engine 10,489, each tile port
+about 3,970, the crossbar 8,282; run ``top_route_10``). That is over the
 first ceiling of 32,000 and within the 48,000 that sign-off allows, 1.5
 times it.
 
@@ -545,12 +543,13 @@ Slice glue               152      152      152
 Slice total              38,205   40,628   58,862
 ======================== ======== ======== ========
 
-P = 1 is nearest the estimate of 26,000 cells, but it halves the slices'
-rate: eight slices would take 8 pixels a cycle, 32 bytes, against the locked
-throughput goal of 62.7 bytes a cycle, so it would move the function. P = 2
-is the smallest value that keeps the function, and the design is built at
-P = 2. The slice is 40,628 cells, about 56% over its estimate, so the planned
-size moves with it. Most of the excess is in the quadtree, whose node
+P = 1 is nearest the estimate of 26,000 cells, but it halves the slices' rate:
+eight slices would take 8 pixels a cycle, 32 bytes, against the locked
+throughput goal of 62.7 bytes a cycle, so it would move the function. P = 2 is
+the smallest value that keeps the function, and the design is built at P = 2.
+The slice is 40,628 cells in that run and 42,813 with the packer's beat queue
+at 8 entries (run ``slice_route_7``), about 65% over its estimate, so the
+planned size moves with it. Most of the excess is in the quadtree, whose node
 difference stage handles one node a cycle at every P, and in the ingress
 buffer, whose 14 entries of 256 bits are about 3,600 flops. P = 4 would pass
 the slice's locked ceiling of 52,000 cells.
