@@ -24,7 +24,7 @@
             "seconds": 4,
             "timescale": "1ns/1ps",
             "instance": "dut.u_slice0",
-            "plusargs": ["+test=workload", "+test=lookup", "+test=flood", "+test=rst_burst", "+test=reset_alone", "+test=reset_cross", "+test=power_up +verilator+rand+reset+2 +verilator+seed+7", "+test=axi_stall +seed=3", "+test=flush_evict", "+test=same_slice", "+test=raw", "+test=pending"]},
+            "plusargs": ["+test=workload", "+test=lookup", "+test=flood", "+test=rst_burst", "+test=reset_alone", "+test=reset_cross", "+test=power_up +verilator+rand+reset+2 +verilator+seed+7", "+test=axi_stall +seed=3", "+test=flush_evict", "+test=same_slice", "+test=w_rate", "+test=pending"]},
   "spec": "doc/interface.rst",
   "model": "model/fbc_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_64x28"],

@@ -68,12 +68,13 @@ below). ``body_ready`` is low for that slot, and the packer's beat queue must
 take what the coder pushes meanwhile. At P = 1 and 2 the coder finishes at
 most one subblock in 7 cycles (one every 16/P), whose code never exceeds its
 64 raw bytes, 4 beats. The queue's advance is decided a cycle ahead and keeps
-room for one more beat, so the queue needs 5 entries, and it holds 8. At P = 4
-the link itself, one chunk in 7 cycles or 9.1 bytes a cycle, is below the
-coder's raw rate of 16.2, so there the link and not the queue limits large
-bodies. Bench run ``same_slice`` codes 48 superblocks for one slice with a
-line write after each (evictions, fourth headers and a flush) at exactly 128
-cycles a superblock.
+room for one more beat, so the queue needs 5 entries and holds exactly 5, the
+least that keeps the slice outline at its starting utilization. At P = 4 the
+link itself, one chunk in 7 cycles or 9.1 bytes a cycle, is below the coder's
+raw rate of 16.2, so there the link and not the queue limits large bodies, and
+the queue holds 8. Bench run ``same_slice`` codes 48 superblocks for one slice
+with a line write after each (evictions, fourth headers and a flush) at
+exactly 128 cycles a superblock.
 
 Slice
 -----

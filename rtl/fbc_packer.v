@@ -47,10 +47,10 @@ module fbc_packer #(
 
   localparam LANES = (PIXELS_PER_CYCLE == 4) ? 2 : 1;
   localparam WINDOW = 128 * (LANES + 1);
-  // Eight entries, so that a header line write on the output link never
-  // stops coding
+  // Five entries at P = 1 and 2, so that a header line write on the output
+  // link never stops coding. The pointers count modulo DEPTH.
+  localparam DEPTH = (PIXELS_PER_CYCLE == 4) ? 8 : 5;
   localparam POINTER_BITS = 3;
-  localparam DEPTH = 1 << POINTER_BITS;
 
   reg advance_enable;
 
@@ -177,8 +177,10 @@ module fbc_packer #(
   reg  [POINTER_BITS-1:0] write_pointer;
   reg  [POINTER_BITS-1:0] read_pointer;
   reg   [POINTER_BITS:0] queue_count;
-  wire [POINTER_BITS-1:0] write_second = write_pointer + 1'b1;
-  wire [POINTER_BITS-1:0] push_step = {{(POINTER_BITS-2){1'b0}}, push_count};
+  wire   [POINTER_BITS:0] write_sum = {1'b0, write_pointer} + {{(POINTER_BITS-1){1'b0}}, push_count};
+  wire [POINTER_BITS-1:0] write_next = (write_sum >= DEPTH) ? write_sum - DEPTH : write_sum[POINTER_BITS-1:0];
+  wire [POINTER_BITS-1:0] write_second = (write_pointer == DEPTH - 1) ? 0 : write_pointer + 1'b1;
+  wire [POINTER_BITS-1:0] read_next = (read_pointer == DEPTH - 1) ? 0 : read_pointer + 1'b1;
 
   wire         first_now = first_pending | (push_items & stage_superblock_start);
 
@@ -222,9 +224,9 @@ module fbc_packer #(
       pad_left <= 2'd0;
       started <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + push_step;
+      write_pointer <= write_next;
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
       queue_count <= queue_count + {{(POINTER_BITS-1){1'b0}}, push_count} - {{POINTER_BITS{1'b0}}, pop};
       if (start_offer & sb_start_ready) begin
