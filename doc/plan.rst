@@ -68,13 +68,14 @@ below). ``body_ready`` is low for that slot, and the packer's beat queue must
 take what the coder pushes meanwhile. At P = 1 and 2 the coder finishes at
 most one subblock in 7 cycles (one every 16/P), whose code never exceeds its
 64 raw bytes, 4 beats. The queue's advance is decided a cycle ahead and keeps
-room for one more beat, so the queue needs 5 entries and holds exactly 5, the
-least that keeps the slice outline at its starting utilization. At P = 4 the
-link itself, one chunk in 7 cycles or 9.1 bytes a cycle, is below the coder's
-raw rate of 16.2, so there the link and not the queue limits large bodies, and
-the queue holds 8. Bench run ``same_slice`` codes 48 superblocks for one slice
-with a line write after each (evictions, fourth headers and a flush) at
-exactly 128 cycles a superblock.
+room for one more beat, so the queue needs 5 entries, and it holds exactly 5.
+Each entry costs about 96 um2 of cells, and 8 entries would take the frozen
+slice outline from 54.4% to 56.0% starting utilization, past the 54% target.
+At P = 4 the link itself, one chunk in 7 cycles or 9.1 bytes a cycle, is below
+the coder's raw rate of 16.2, so there the link and not the queue limits large
+bodies, and the queue holds 8. Bench run ``same_slice`` codes 48 superblocks
+for one slice with a line write after each (evictions, fourth headers and a
+flush) at exactly 128 cycles a superblock.
 
 Slice
 -----
@@ -548,7 +549,7 @@ P = 1 is nearest the estimate of 26,000 cells, but it halves the slices' rate:
 eight slices would take 8 pixels a cycle, 32 bytes, against the locked
 throughput goal of 62.7 bytes a cycle, so it would move the function. P = 2 is
 the smallest value that keeps the function, and the design is built at P = 2.
-The slice is 40,628 cells in that run and 42,813 with the packer's beat queue
+The slice is 40,628 cells in that run and 41,276 with the packer's beat queue
 at 8 entries (run ``slice_route_7``), about 65% over its estimate, so the
 planned size moves with it. Most of the excess is in the quadtree, whose node
 difference stage handles one node a cycle at every P, and in the ingress

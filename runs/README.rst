@@ -296,3 +296,6 @@ Records
 * shift_clocks_1.rst: the shift mode with every gated register clocked, the
   placement check failing on a held clock gate again, and shift hold
   repaired at the clock tree on both levels.
+* rtl_rate_10.rst: the tile port's grant with ENABLE low, the packer's
+  queue against header line writes, and the engines' six-slot rings for the
+  W rate, with the bench figures before and after.
