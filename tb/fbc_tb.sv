@@ -27,6 +27,10 @@ module fbc_tb;
   // the edges on which the tile and lookup ports may still take a transfer after rst_n falls
   localparam int RESET_SYNC = 6;
   localparam int PORT_STOP = 5;
+  // edge that raises ready after a core reset, counted from the later of the last edge with rst_n
+  // low and the last B handshake of the drain
+  localparam int LOOKUP_READY_EDGE = 5;
+  localparam int TILE_READY_EDGE = 6;
 
   // case sets, placed one after another in the case arrays
   localparam int SET_RENDERED = 0;
@@ -711,6 +715,12 @@ module fbc_tb;
   logic first_seen [FIRST_PORTS];
   logic first_taken [FIRST_PORTS];
   int unsigned first_cycle [FIRST_PORTS];
+
+  // ready edge of tile0, tile1 and the lookup port after a core reset
+  int unsigned ready_origin;
+  logic ready_edge_armed [3];
+  logic ready_enable_kept;
+  int unsigned ready_edges_checked [3];
 
   // cycles of the events that the counters count, since the last core reset
   int unsigned superblock_end_log [$];
@@ -1423,6 +1433,33 @@ module fbc_tb;
         first_cycle[port] = port < 3 ? cycle : cycle - 1;
       end
     end
+
+    // ready edge after a core reset, for a tile port only with ENABLE at 1 all through the reset
+    if (core_reset_active && cycle == reset_assert_cycle) begin
+      for (int port = 0; port < 3; port++)
+        ready_edge_armed[port] = 1;
+      ready_enable_kept = 1;
+    end
+    if (!enable_state)
+      ready_enable_kept = 0;
+    if (core_reset_active && (!core_reset_released || (l2_bvalid[0] && axi0_bready) || (l2_bvalid[1] && axi1_bready)))
+      ready_origin = cycle;
+    for (int port = 0; port < 3; port++) begin
+      logic ready_now;
+      int unsigned ready_edge;
+      ready_now = port < 2 ? tile_ready_now[port] : hdr_req_ready;
+      ready_edge = port < 2 ? TILE_READY_EDGE : LOOKUP_READY_EDGE;
+      if (ready_edge_armed[port] && cycle >= reset_assert_cycle + PORT_STOP && ready_now === 1'b1) begin
+        ready_edge_armed[port] = 0;
+        if (port == 2 || ready_enable_kept) begin
+          if (!core_reset_released || cycle != ready_origin + ready_edge + 1)
+            bench_error($sformatf("%s ready from clk edge %0d after the core reset, expected edge %0d", first_port_name(port),
+                                  cycle - 1 - ready_origin, ready_edge));
+          ready_edges_checked[port] = ready_edges_checked[port] + 1;
+        end
+      end
+    end
+
     cfg_low_previous = cfg_clk_out === 1'b0;
     cfg_ar_previous = cfg_arvalid_q && cfg_arready;
     cfg_araddr_previous = cfg_araddr_q;
@@ -1775,6 +1812,8 @@ module fbc_tb;
           bench_error($sformatf("axi%0d ID %0d: writes without responses at the end of the run", port, id));
       end
     end
+    $display("ready edge after a core reset checked %0d times on tile0, %0d on tile1 and %0d on hdr_req",
+             ready_edges_checked[0], ready_edges_checked[1], ready_edges_checked[2]);
     error_total = error_total + l2_error_count[0] + l2_error_count[1] + cfg_error_count;
     $display("run %s: %0d cycles, %0d superblocks taken, %0d chunks written, %0d lookups, %0d errors",
              test_name, cycle, superblocks_taken, l2_writes_total[0] + l2_writes_total[1], lookups_accepted,
@@ -1856,6 +1895,15 @@ module fbc_tb;
     for (int i = 0; i < 64; i++)
       queue_lookup(40 + i % 8);
     wait_lookups();
+
+    // two superblocks a slice with their beats far apart, so that each subblock is read from the
+    // staging SRAM as soon as its second row is written, over rows left by other content
+    tile_valid_percent = 8;
+    for (int i = 0; i < 16; i++)
+      void'(queue_superblock(i % 2, 48 + i, SET_RENDERED + 72 + i));
+    wait_sent();
+    tile_valid_percent = 100;
+    wait_idle(20000);
 
     // a full line in every slice, then the flush, then hits from clean lines
     for (int i = 0; i < 32; i++)
@@ -3330,6 +3378,12 @@ module fbc_tb;
     cfg_side_addr = 0;
     cfg_side_delay = 0;
     cfg_reset_assert_cycle = 0;
+    ready_origin = 0;
+    ready_enable_kept = 0;
+    for (int port = 0; port < 3; port++) begin
+      ready_edge_armed[port] = 0;
+      ready_edges_checked[port] = 0;
+    end
     for (int port = 0; port < FIRST_PORTS; port++) begin
       first_armed[port] = 0;
       first_seen[port] = 0;
