@@ -81,6 +81,11 @@ shift_clocks_1     slice  2bdfe2a (21) placement    +19.3    0.0        +14.2   
 shift_clocks_1     slice  2bdfe2a (21) clock tree   +1.9     0.0        +14.8    --        --    46,017 cells without fill
 shift_clocks_1     top    2bdfe2a (21) placement    -89.5    -90        +13.8    --        --    8,090 um2 cells, 76.17%
 shift_clocks_1     top    2bdfe2a (21) clock tree   -201.8   -75,315    +10.0    --        --    65,310 cells without fill
+slice_route_7      slice  2d5f3b0 (22) clock tree   +3.6     0.0        +14.2    --        --    47,816 cells without fill
+slice_route_7      slice  2d5f3b0 (22) global route +18.3    0.0        +17.2    0         --    7,198 um2 cells, 58.32%
+top_route_10       top    2d5f3b0 (22) placement    +0.4     0.0        +13.0    --        --    9,374 um2 cells, 76.81%
+top_route_10       top    2d5f3b0 (22) clock tree   -242.1   -43,619    +8.8     --        --    71,432 cells without fill
+top_route_10       top    2d5f3b0 (22) global route -32.2    -54        +10.2    0         --    71,947 cells without fill
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -180,6 +185,11 @@ on those views and is an estimate.
 flops' SE pins held in place of scan_en. Placement by make, the clock tree
 stage run directly, the top on the slice's clock tree views; shift hold is
 in runs/shift_clocks_1.rst.
+
+(22) ``make signoff`` on commit 2d5f3b0 from an empty build folder, the
+slice at six threads and the top at eight beside it (runs/slice_route_7.rst,
+runs/top_route_10.rst). Every figure rests on the SRAMs' scaled views and is
+an estimate.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -299,3 +309,5 @@ Records
 * rtl_rate_10.rst: the tile port's grant with ENABLE low, the packer's
   queue against header line writes, and the engines' six-slot rings for the
   W rate, with the bench figures before and after.
+* slice_route_7.rst and top_route_10.rst: both levels on the RTL of commit
+  2d5f3b0 by one make signoff, as far as that run had gone.

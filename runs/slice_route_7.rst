@@ -1,0 +1,42 @@
+Slice route 7: the slice on the RTL of commit 2d5f3b0
+=====================================================
+
+``make signoff`` on commit 2d5f3b0, from an empty build folder, rebuilds
+the slice with the packer's 5-entry beat queue (runs/rtl_rate_10.rst), the
+SRAMs' SS and FF views scaled from the typical one (runs/slice_sram_1.rst)
+and the shift mode's hold repair at the clock tree (runs/shift_clocks_1.rst).
+The slice runs at six threads beside the top's stages (run
+``top_route_10``).
+
+Stages
+------
+
+========================= ========== ========================================
+Stage                     Time       Result
+========================= ========== ========================================
+Synthesis                 1 min      41,276 cells (40,165 in ``slice_eco_2``)
+Floorplan, grid           1 min      frozen outline, 54.42% at the start
+Placement                 4 min      --
+Clock tree                7 min      setup +3.6 ps at SS, hold +14.2 ps at
+                                     FF; shift hold +15.0 ps at FF after
+                                     the shift repair
+Clock tree views          2 min      SS, TT and FF, each in its own session
+Global route              12 min     setup +18.3 ps at SS, hold +17.2 ps at
+                                     FF, no overflow
+Detailed route            SLICE_ROUTE_TIME
+========================= ========== ========================================
+
+The stage reports read::
+
+  cts   SS  setup 3.6 ps, hold 32.9 ps
+        FF  setup 276.6 ps, hold 14.2 ps
+  cts shift FF  hold 15.0 ps
+  grt   SS  setup 18.3 ps, hold 43.5 ps
+        FF  setup 295.3 ps, hold 17.2 ps
+
+Global routing reads 12.4 ps less setup than the slice of
+``slice_sram_1`` on the same SRAM views (+30.7 ps), on the RTL before the
+packer's larger queue. ``slice_route_6`` lost 27 ps of setup from global
+routing to extraction, and the ECO round is there for that loss.
+
+SLICE_ROUTE_STATUS

@@ -1,0 +1,65 @@
+Top route 10: the top on the RTL of commit 2d5f3b0
+==================================================
+
+``make signoff`` on commit 2d5f3b0, from an empty build folder, builds the
+top beside the slice of ``slice_route_7``, on the slice's clock tree views.
+The RTL adds the engines' six-slot rings and the tile ports' grant rule
+(runs/rtl_rate_10.rst), and the flow the shift mode's hold repair at the
+clock tree (runs/shift_clocks_1.rst), the M3 rail straps of the band (run
+``top_grid_9``) and a detailed route cut at 40 passes. The top runs at
+eight threads, and its detailed route at 14 once the slice's route has
+ended.
+
+Stages
+------
+
+========================= ========== ========================================
+Stage                     Time       Result
+========================= ========== ========================================
+Synthesis                 1 min      40,454 cells (35,773 in ``top_route_8``)
+Floorplan, grid           5 min      frozen die of 520.560 x 390.420 um
+Placement                 6 min      setup +0.4 ps at SS, ideal clocks
+                                     (-101.1 ps in ``top_route_8``)
+Clock tree                18 min     setup -242.1 ps at SS (TNS -43.6 ns),
+                                     hold +8.8 ps at FF; shift hold +10.0
+                                     ps at FF after the shift repair
+Global route              43 min     setup -32.2 ps at SS (TNS -0.054 ns),
+                                     hold +10.2 ps, no overflow, 1,527,864
+                                     um of wire
+Detailed route            TOP_ROUTE_TIME
+========================= ========== ========================================
+
+The top reached global routing 1 h 14 min after the run began, beside the
+slice's placement, clock tree and global route.
+
+Clock tree
+----------
+
+The worst path after the tree runs from ``u_axi1.wsel_beat_q`` through the
+engine's wider beat multiplexer into ``u_axi1.stage_data_q``, with three
+hold buffers (HB4xp67, about 340 ps) on the register's D net, where the
+FF hold repair had served shorter paths from the slot registers. Global
+routing's setup repair cleared the engine's paths. What was left at SS is
+three lookup responses of u_slice4 into ``u_lookup.gather_data_q``, the
+path that also led ``top_grid_9`` (-24.5 ps there).
+
+The engines grew by 4,536 cells, mostly in the band, and the global route
+took 10.6% more wire than ``top_grid_9`` (1,381,266 um). Over the die it
+used 24.9%, 25.3% and 33.4% of the M2, M3 and M4 resources.
+
+Arrivals at SS, as the clock tree stage reports them (mean of the 15,403
+clk registers 730.6 ps, each group against it):
+
+================== ======= ======= ========
+Group              Count   Spread  To mean
+================== ======= ======= ========
+port axi0\_        305     24.6    +30.1
+port axi1\_        305     22.8    -8.9
+port tile0\_       289     60.2    -14.9
+port tile1\_       289     55.1    -12.5
+port hdr\_         167     26.7    -11.0
+band tile ports    2,452   123.7   +0.8
+cfg_clk registers  156     26.7    +21.2
+================== ======= ======= ========
+
+TOP_ROUTE_STATUS
