@@ -39,4 +39,25 @@ Global routing reads 12.4 ps less setup than the slice of
 packer's larger queue. ``slice_route_6`` lost 27 ps of setup from global
 routing to extraction, and the ECO round is there for that loss.
 
+SRAM paths
+----------
+
+scripts/sram_paths.tcl read the worst path into and out of each SRAM on the
+global route's database (``env LEVEL=fbc_slice OUT_DIR=... THREADS=2
+DATABASE=build/fbc_slice/6_grt.odb MODE=func openroad -no_init -exit
+scripts/sram_paths.tcl``)::
+
+  instance                     check    side      slack  depth  start -> end
+  u_hdr_cache.u_data_ram.u_ram setup SS launched  381.5      1  -> lookup_rsp_data[87]_reg/D
+  u_hdr_cache.u_data_ram.u_ram setup SS captured   67.8     11  insert_pointer[0]_reg ->
+  u_hdr_cache.u_data_ram.u_ram hold FF  captured   20.1      4  entry_header[2][123]_reg ->
+  u_hdr_cache.u_tag_ram.u_ram  setup SS launched   32.4      7  -> lookup_rsp_data[16]_reg/D
+  u_hdr_cache.u_tag_ram.u_ram  hold FF  captured   20.5      6  job_tag_word[21]_reg ->
+  u_staging.u_ram              setup SS captured   18.3     12  u_link_rx.read_pointer[0]_reg ->
+  u_staging.u_ram              hold FF  captured   19.2      4  u_link_rx...value[75]_reg ->
+
+Every SRAM path meets at this stage. The staging write from the ingress
+buffer is the slice's worst path, as in ``slice_sram_1`` (+36.6 ps there),
+and the tag compare into the lookup response is second (+99.2 ps there).
+
 SLICE_ROUTE_STATUS
