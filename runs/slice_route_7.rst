@@ -23,7 +23,7 @@ Clock tree                7 min      setup +3.6 ps at SS, hold +14.2 ps at
 Clock tree views          2 min      SS, TT and FF, each in its own session
 Global route              12 min     setup +18.3 ps at SS, hold +17.2 ps at
                                      FF, no overflow
-Detailed route            SLICE_ROUTE_TIME
+Detailed route            running    see below
 ========================= ========== ========================================
 
 The stage reports read::
@@ -60,4 +60,16 @@ Every SRAM path meets at this stage. The staging write from the ingress
 buffer is the slice's worst path, as in ``slice_sram_1`` (+36.6 ps there),
 and the tag compare into the lookup response is second (+99.2 ps there).
 
-SLICE_ROUTE_STATUS
+Detailed route
+--------------
+
+The detailed route's first passes, at six threads, against those of
+``slice_route_6``::
+
+  pass 0   17,287 violations   38 min   (15,913)
+  pass 1    2,680 violations   57 min   (2,546)
+  pass 2   about 1,850 at 90%           (1,864)
+
+The route had not ended when this record was written. Extraction, the ECO
+round, the routed views and the slice's sign-off run had not run on this
+commit.

@@ -26,11 +26,17 @@ Clock tree                18 min     setup -242.1 ps at SS (TNS -43.6 ns),
 Global route              43 min     setup -32.2 ps at SS (TNS -0.054 ns),
                                      hold +10.2 ps, no overflow, 1,527,864
                                      um of wire
-Detailed route            TOP_ROUTE_TIME
+Detailed route            waiting    for the slice's route
 ========================= ========== ========================================
 
 The top reached global routing 1 h 14 min after the run began, beside the
 slice's placement, clock tree and global route.
+
+.. image:: top_route_10_place.png
+   :width: 360
+
+The placed top: the slices in two rows, the band between them with the
+engines' larger rings, and the south strip.
 
 Clock tree
 ----------
@@ -62,4 +68,10 @@ band tile ports    2,452   123.7   +0.8
 cfg_clk registers  156     26.7    +21.2
 ================== ======= ======= ========
 
-TOP_ROUTE_STATUS
+Not yet run
+-----------
+
+The top's detailed route waits for the slice's route (mk/backend.mk), and
+had not begun when this record was written. Extraction, the top's
+sign-off run, flat timing, port skew and the scan shift simulation on this
+commit are still to come.
