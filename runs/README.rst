@@ -83,6 +83,8 @@ shift_clocks_1     top    2bdfe2a (21) placement    -89.5    -90        +13.8   
 shift_clocks_1     top    2bdfe2a (21) clock tree   -201.8   -75,315    +10.0    --        --    65,310 cells without fill
 slice_route_7      slice  2d5f3b0 (22) clock tree   +3.6     0.0        +14.2    --        --    47,816 cells without fill
 slice_route_7      slice  2d5f3b0 (22) global route +18.3    0.0        +17.2    0         --    7,198 um2 cells, 58.32%
+slice_route_7      slice  2d5f3b0 (22) detailed     --       --         --       0         0     17,287 / 2,680 / 1,927 after
+                                       route                                                      passes 0 to 2, 0 after 8
 top_route_10       top    2d5f3b0 (22) placement    +0.4     0.0        +13.0    --        --    9,374 um2 cells, 76.81%
 top_route_10       top    2d5f3b0 (22) clock tree   -242.1   -43,619    +8.8     --        --    71,432 cells without fill
 top_route_10       top    2d5f3b0 (22) global route -32.2    -54        +10.2    0         --    71,947 cells without fill

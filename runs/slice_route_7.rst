@@ -23,7 +23,7 @@ Clock tree                7 min      setup +3.6 ps at SS, hold +14.2 ps at
 Clock tree views          2 min      SS, TT and FF, each in its own session
 Global route              12 min     setup +18.3 ps at SS, hold +17.2 ps at
                                      FF, no overflow
-Detailed route            running    see below
+Detailed route            2 h 49 min 0 violations after 8 passes
 ========================= ========== ========================================
 
 The stage reports read::
@@ -66,10 +66,13 @@ Detailed route
 The detailed route's first passes, at six threads, against those of
 ``slice_route_6``::
 
-  pass 0   17,287 violations   38 min   (15,913)
-  pass 1    2,680 violations   57 min   (2,546)
-  pass 2   about 1,850 at 90%           (1,864)
+  passes 0 to 7   17,287  2,680  1,927  79  6  2  2  0
+  slice_route_6   15,913  2,546  1,864  102  6  4  4  ...  0
 
-The route had not ended when this record was written. Extraction, the ECO
-round, the routed views and the slice's sign-off run had not run on this
-commit.
+  routing DRC violations 0
+  placement violations   0
+
+The route ended clean after 2 h 49 min, against 1 h 36 min in
+``slice_route_6``; its first two passes took 38 and 57 minutes. The ECO
+round began as this record was written. Extraction, the routed views and
+the slice's sign-off run had not run on this commit.

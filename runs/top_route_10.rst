@@ -26,7 +26,7 @@ Clock tree                18 min     setup -242.1 ps at SS (TNS -43.6 ns),
 Global route              43 min     setup -32.2 ps at SS (TNS -0.054 ns),
                                      hold +10.2 ps, no overflow, 1,527,864
                                      um of wire
-Detailed route            waiting    for the slice's route
+Detailed route            begun      after the slice's route
 ========================= ========== ========================================
 
 The top reached global routing 1 h 14 min after the run began, beside the
@@ -71,7 +71,7 @@ cfg_clk registers  156     26.7    +21.2
 Not yet run
 -----------
 
-The top's detailed route waits for the slice's route (mk/backend.mk), and
-had not begun when this record was written. Extraction, the top's
+The top's detailed route waited for the slice's route (mk/backend.mk) and
+began at 03:23, as this record was written, so no pass of it is recorded. Extraction, the top's
 sign-off run, flat timing, port skew and the scan shift simulation on this
 commit are still to come.
