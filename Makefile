@@ -214,7 +214,13 @@ ci-top-place: build/fbc_top/4_place.odb
 ci-top-checks: build/fbc_top/reports/checks.txt
 ci-top-floorplan: build/fbc_top/reports/check_floorplan.txt
 	@cat $<
-ci-flow-tests: check-pin-order
+ci-flow-tests: check-pin-order test-drc-report
+
+# The detailed router's DRC report parses into its violations, and a report
+# with a line that does not parse, or none at all, stops the stage.
+.PHONY: test-drc-report
+test-drc-report:
+	@tclsh tests/flow/drc_report.tcl
 
 ci-place: ci-slice-place ci-slice-checks ci-slice-floorplan ci-top-place ci-top-checks ci-top-floorplan ci-flow-tests
 

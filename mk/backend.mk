@@ -51,7 +51,7 @@ build/$(1)/6_route.odb: build/$(1)/stamps/route
 
 build/$(1)/stamps/eco: build/$(1)/6_route.odb $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl $$(wildcard flow/$(1)/routing.tcl) \
-	  $$(wildcard flow/$(1)/eco_settings.tcl) flow/scripts/eco.tcl flow/scripts/grt_layers.tcl flow/scripts/clock_balance.tcl \
+	  $$(wildcard flow/$(1)/eco_settings.tcl) flow/scripts/eco.tcl flow/scripts/drc_report.tcl flow/scripts/grt_layers.tcl flow/scripts/clock_balance.tcl \
 	  flow/scripts/corners.tcl flow/scripts/sdc.tcl flow/scripts/report_stage.tcl \
 	  $$(wildcard constraints/$(1)/*),THREADS=$(THREADS_$(1)))
 build/$(1)/6_eco.odb: build/$(1)/stamps/eco

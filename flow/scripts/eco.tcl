@@ -18,6 +18,7 @@ if {[file exists $flow_dir/$level/eco_settings.tcl]} {
 }
 source $flow_dir/scripts/grt_layers.tcl
 source $flow_dir/scripts/clock_balance.tcl
+source $flow_dir/scripts/drc_report.tcl
 
 set eco_dir $out_dir/eco
 file mkdir $eco_dir $out_dir/logs
@@ -325,6 +326,142 @@ proc move_clock_sinks {groups} {
   return $lines
 }
 
+# Route violations at block edges
+# A level may set eco_block_edge_keepout (um). The detailed route can leave
+# a wire end or a via within spacing of a hardened block's blockage, where
+# the global route gave a net only the tracks at the block's edge. Each such
+# violation of the route's DRC report (one that names a block among its
+# sources) gets a routing obstruction on its layer, outside the block's
+# nearest edge, eco_block_edge_keepout wide and reaching eco_block_edge_reach
+# (um) past the violation along the edge. Its nets lose their wires, with
+# every net whose wires reach into an obstruction, and are routed again
+# around it. The obstructions are taken out again once the round's detailed
+# route has ended, so that the database keeps none.
+proc block_edge_violations {report} {
+  set block [ord::get_db_block]
+  set edge_violations {}
+  foreach violation [drc_violations $report] {
+    lassign $violation type sources box layer
+    set insts {}
+    set nets {}
+    foreach source $sources {
+      if {[regexp {^inst:(.+)$} $source match name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          lappend insts $inst
+        }
+      } elseif {[regexp {^net:(.+)$} $source match name]} {
+        lappend nets $name
+      }
+    }
+    foreach inst $insts {
+      lappend edge_violations [list $type $inst $nets $box $layer]
+    }
+  }
+  return $edge_violations
+}
+
+# The routing layers that a violation on a layer asks to keep clear: the
+# layer itself, or for a cut layer the metal on each side of it
+proc keepout_layers {tech name} {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    stage_error "no layer $name in the technology"
+  }
+  if {[$layer getType] eq "ROUTING"} {
+    return [list $layer]
+  }
+  set layers {}
+  foreach neighbour [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+    if {$neighbour ne "NULL" && [$neighbour getType] eq "ROUTING"} {
+      lappend layers $neighbour
+    }
+  }
+  return $layers
+}
+
+# Obstructions outside each block edge that a violation touches; returns
+# the lines that describe them and the names of the nets to route again
+proc block_edge_keepouts {edge_violations} {
+  global eco_block_edge_keepout eco_block_edge_reach
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {round($eco_block_edge_keepout * $dbu)}]
+  set reach [expr {round($eco_block_edge_reach * $dbu)}]
+  set lines {}
+  set strips {}
+  set obstructions {}
+  set names [dict create]
+  foreach violation $edge_violations {
+    lassign $violation type inst nets box layer_name
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set outline [$inst getBBox]
+    set distances [list \
+      west [expr {abs(($x1 + $x2) / 2 - [$outline xMin])}] \
+      east [expr {abs(($x1 + $x2) / 2 - [$outline xMax])}] \
+      south [expr {abs(($y1 + $y2) / 2 - [$outline yMin])}] \
+      north [expr {abs(($y1 + $y2) / 2 - [$outline yMax])}]]
+    set edge ""
+    set nearest ""
+    foreach {side distance} $distances {
+      if {$nearest eq "" || $distance < $nearest} {
+        set edge $side
+        set nearest $distance
+      }
+    }
+    switch -- $edge {
+      west {set strip [list [expr {[$outline xMin] - $width}] [expr {$y1 - $reach}] [$outline xMin] [expr {$y2 + $reach}]]}
+      east {set strip [list [$outline xMax] [expr {$y1 - $reach}] [expr {[$outline xMax] + $width}] [expr {$y2 + $reach}]]}
+      south {set strip [list [expr {$x1 - $reach}] [expr {[$outline yMin] - $width}] [expr {$x2 + $reach}] [$outline yMin]]}
+      north {set strip [list [expr {$x1 - $reach}] [$outline yMax] [expr {$x2 + $reach}] [expr {[$outline yMax] + $width}]]}
+    }
+    foreach layer [keepout_layers $tech $layer_name] {
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+      lappend strips [list [$layer getName] {*}$strip]
+    }
+    foreach name $nets {
+      dict set names $name 1
+    }
+    lappend lines [format "  %s on %s at the %s edge of %s, (%.3f, %.3f): obstruction %.3f x %.3f um, nets %s" \
+      $type $layer_name $edge [$inst getName] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+      [expr {double([lindex $strip 2] - [lindex $strip 0]) / $dbu}] \
+      [expr {double([lindex $strip 3] - [lindex $strip 1]) / $dbu}] [join $nets ", "]]
+  }
+  # Nets whose wires reach into an obstruction, read from each wire's
+  # shapes; a via counts on the metal layers on each side of its cut
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $names [$net getName]]} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach strip $strips {
+          lassign $strip layer sx1 sy1 sx2 sy2
+          if {$layer ni $shape_layers} continue
+          if {[$shape xMax] <= $sx1 || [$shape xMin] >= $sx2 || [$shape yMax] <= $sy1 || [$shape yMin] >= $sy2} continue
+          dict set names [$net getName] 1
+        }
+      }
+    }
+  }
+  return [list $lines [dict keys $names] $obstructions]
+}
+
 # One round of repair, placement and routing
 # The cells and nets are recorded first. Cells that the repair left alone
 # are LOCKED while the new and resized cells are legalized around them, and
@@ -334,7 +471,7 @@ proc repair_round {} {
   global out_dir eco_dir signal_layers clock_layers platform_dir dont_use_cells hold_cells
   global clock_estimate_layer repair_setup_margin repair_hold_margin hold_buffer_percent
   global repair_padding max_displacement route_iterations decap_cells fill_cells
-  global setup_repair_scan_en neighbour_reach
+  global setup_repair_scan_en neighbour_reach eco_block_edge_keepout eco_keep_violations
   set corners $::env(ECO_CORNERS)
   set tag $::env(ECO_TAG)
   read_corners $corners
@@ -348,6 +485,13 @@ proc repair_round {} {
   set sink_groups [clock_sink_groups]
   if {[dict size $sink_groups]} {
     lappend misses "clock sinks"
+  }
+  set edge_violations {}
+  if {[info exists eco_block_edge_keepout]} {
+    set edge_violations [block_edge_violations $::env(ECO_DRC)]
+  }
+  if {[llength $edge_violations]} {
+    lappend misses "route violations at block edges"
   }
   if {$misses eq ""} {
     write_lines $::env(ECO_RESULT) [list "round $tag: no miss at [join $corners {, }]"]
@@ -375,6 +519,12 @@ proc repair_round {} {
   global_routing_layers
   set_dont_use $dont_use_cells
   remove_fillers
+  set edge_lines {}
+  set edge_nets {}
+  set edge_obstructions {}
+  if {[llength $edge_violations]} {
+    lassign [block_edge_keepouts $edge_violations] edge_lines edge_nets edge_obstructions
+  }
   global_route -start_incremental
   set sink_lines [move_clock_sinks $sink_groups]
   # A round repairs only the kind of miss that it has, and setup only by
@@ -431,6 +581,17 @@ proc repair_round {} {
   }
   set neighbours [neighbour_cells $block [dict keys $changed] $neighbour_reach]
   set rerouted [destroy_wires $block $nets $changed $neighbours]
+  foreach name $edge_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stage_error "round $tag: no net $name of a violation at a block edge"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
   # Incremental global routing stops with GRT-0116 where the routed wires
   # already fill a region, although the detailed router clears it: the round
   # on the slice of run slice_route_6 overflowed there and then routed clean.
@@ -468,9 +629,11 @@ proc repair_round {} {
       puts "Pin $pin has no access point: its net is routed again"
     }
   }
-  set drc_count 0
-  if {[file exists $drc_report]} {
-    set drc_count [regexp -all -line {^violation type} [exec cat $drc_report]]
+  # The report's lines begin with spaces: counted from its violations, not
+  # by a pattern anchored at the line's start, which never matched.
+  set drc_count [llength [drc_violations $drc_report]]
+  foreach obstruction $edge_obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
   filler_placement [concat $decap_cells $fill_cells]
   global_connect
@@ -483,10 +646,15 @@ proc repair_round {} {
     "  cells added      $added" \
     "  cells resized    $resized" \
     "  clock sink buffers [dict size $sink_groups]" {*}$sink_lines \
+    "  route violations at block edges [llength $edge_violations]" {*}$edge_lines \
     "  nets rerouted    $rerouted" \
     "  routing DRC violations $drc_count" \
     "  placement violations   $violations"]
-  if {$drc_count > 0 || $violations > 0} {
+  # A level that sets eco_keep_violations 1 goes on with the violations that
+  # the round's route leaves, which the stage's summary and the level's
+  # sign-off then report; otherwise the round stops on them.
+  set keep [expr {[info exists eco_keep_violations] && $eco_keep_violations}]
+  if {$violations > 0 || ($drc_count > 0 && !$keep)} {
     write_checkpoint $eco_dir/failed_$tag.odb
     stage_error "round $tag: $drc_count routing and $violations placement violations (database in $eco_dir/failed_$tag.odb)"
   }
@@ -569,6 +737,12 @@ set misses [corner_misses $before]
 if {[dict size $sink_groups]} {
   lappend misses "clock sinks ([dict size $sink_groups] groups)"
 }
+if {[info exists eco_block_edge_keepout]} {
+  set edge_count [llength [block_edge_violations $out_dir/reports/route_drc.rpt]]
+  if {$edge_count} {
+    lappend misses "route violations at block edges ($edge_count)"
+  }
+}
 
 set summary [list \
   [format "margins  setup %.1f ps, hold %.1f ps (a miss is a slack below them)" $eco_setup_margin $eco_hold_margin] \
@@ -608,6 +782,7 @@ foreach corner $apart_corners {
 }
 set db $out_dir/6_route.odb
 set spef $eco_dir/route.spef
+set drc $out_dir/reports/route_drc.rpt
 set index 0
 foreach corners $rounds {
   incr index
@@ -615,7 +790,7 @@ foreach corners $rounds {
   set result $eco_dir/round_$tag.txt
   file delete $result $eco_dir/round_$tag.odb
   set failure [run_session round $tag [list ECO_CORNERS $corners ECO_TAG $tag ECO_DB $db ECO_SPEF $spef \
-    ECO_RESULT $result ECO_OUT $eco_dir/round_$tag.odb ECO_OUT_SPEF $eco_dir/round_$tag.spef]]
+    ECO_DRC $drc ECO_RESULT $result ECO_OUT $eco_dir/round_$tag.odb ECO_OUT_SPEF $eco_dir/round_$tag.spef]]
   if {[file exists $result]} {
     lappend summary {*}[read_lines $result]
   }
@@ -627,6 +802,7 @@ foreach corners $rounds {
   if {[file exists $eco_dir/round_$tag.odb]} {
     set db $eco_dir/round_$tag.odb
     set spef $eco_dir/round_$tag.spef
+    set drc $out_dir/reports/eco_drc_$tag.rpt
   }
 }
 
