@@ -16,7 +16,8 @@ THREADS ?= 8
 # Threads of each level's stages
 # Pinned, because a stage repeats exactly only at a fixed count. The slice
 # takes six so that its sign-off can run beside the top's stages, and the
-# top's detailed route, which runs alone, takes 14.
+# top's detailed route and ECO stage, which run alone, take 14. The ECO
+# stage's rounds each route again, so each level's take its route's count.
 THREADS_fbc_slice ?= 6
 THREADS_fbc_top ?= 8
 ROUTE_THREADS_fbc_slice ?= 6

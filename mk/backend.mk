@@ -53,9 +53,9 @@ build/$(1)/stamps/eco: build/$(1)/6_route.odb $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl $$(wildcard flow/$(1)/routing.tcl) \
 	  $$(wildcard flow/$(1)/eco_settings.tcl) flow/scripts/eco.tcl flow/scripts/drc_report.tcl flow/scripts/grt_layers.tcl flow/scripts/clock_balance.tcl \
 	  flow/scripts/corners.tcl flow/scripts/sdc.tcl flow/scripts/report_stage.tcl \
-	  $$(wildcard constraints/$(1)/*),THREADS=$(THREADS_$(1)))
+	  $$(wildcard constraints/$(1)/*),THREADS=$(ROUTE_THREADS_$(1)))
 build/$(1)/6_eco.odb: build/$(1)/stamps/eco
-	$$(call run,$(1),eco,$(ECO_TIMEOUT),$(6) $(OPENROAD) -no_init -exit flow/scripts/eco.tcl)
+	$$(call run,$(1),eco,$(ECO_TIMEOUT),$(6) $(OPENROAD) -no_init -exit flow/scripts/eco.tcl,$(ROUTE_THREADS_$(1)))
 
 build/$(1)/stamps/final: build/$(1)/6_eco.odb $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl flow/scripts/final.tcl \
