@@ -10,7 +10,15 @@ set eco_repair_hold_margin 10
 # minutes at six threads (20 GB) and took SS setup from -21.7 to +29.7 ps,
 # with hold +23.9, +17.0 and +11.3 ps at SS, TT and FF and no routing
 # violation left.
-set eco_rounds 1
+# On the routed slice of run slice_route_7 the round's detailed route stopped
+# twice in its third pass with DRT-1231 (a flop's D pin without an access
+# point, in u_quadtree and u_link_rx, pins that the round had not touched),
+# and each retry routed the whole slice again from its first pass. The third
+# attempt was stopped for memory beside the top's route, 3 h 13 min after
+# the stage began. The rounds are held back until the round routes without
+# that stop: the routed database goes on as it is, and the stage's summary
+# and the slice's sign-off run report what it misses.
+set eco_rounds 0
 
 # Clock sinks
 # Detailed routing stretched the leaf of u_link_rx.g_level[4].g_node[10]:
