@@ -462,6 +462,92 @@ proc block_edge_keepouts {edge_violations} {
   return [list $lines [dict keys $names] $obstructions]
 }
 
+# Slew by threshold voltage
+# A pin over its slew limit on the routed database has its net's driver
+# swapped to the next faster Vt flavour of the same cell (R, then L, then
+# SL), which keeps the cell's outline and pins, so that no wire moves. The
+# swap repeats while the pin is over its limit and a faster flavour is left.
+# Returns a line for each swap, and a line for each pin still over.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+)\s+\(VIOLATED\)} $line match pin slack]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# The dont-use list bars a flavour only where it does not also match the
+# cell in place: scan flops, barred from repair, still change flavour.
+proc faster_flavour {master_name} {
+  global vt_flavours dont_use_cells
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name match stem vt]} {
+    return ""
+  }
+  set index [lsearch -exact $vt_flavours $vt]
+  if {$index < 0 || $index == [llength $vt_flavours] - 1} {
+    return ""
+  }
+  set name $stem[lindex $vt_flavours [expr {$index + 1}]]
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $name] && ![string match $pattern $master_name]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# The violators' names are read as the database spells them (a bracket is a
+# bracket, not a pattern), and the swap is the database's, which the timer
+# follows.
+proc swap_slew_drivers {} {
+  set lines {}
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set swapped 0
+    set done [dict create]
+    foreach name [slew_violators] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$iterm eq "NULL"} {
+        stage_error "no pin $name of a slew violation in the database"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $done [$inst getName]]} continue
+      dict set done [$inst getName] 1
+      set old [[$inst getMaster] getName]
+      set new [faster_flavour $old]
+      if {$new eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      lappend lines "  [string map {\\ ""} [$inst getName]]: $old to $new (pin $name over its slew limit)"
+      incr swapped
+    }
+    if {!$swapped} break
+  }
+  foreach name [slew_violators] {
+    lappend lines "  $name still over its slew limit"
+  }
+  return $lines
+}
+
 # One round of repair, placement and routing
 # The cells and nets are recorded first. Cells that the repair left alone
 # are LOCKED while the new and resized cells are legalized around them, and
@@ -724,13 +810,22 @@ proc time_corners {db spef tag {report ""}} {
   return $figures
 }
 
+# Slew misses are mended first, by Vt swaps on the routed database, which
+# then stands in for it. The swaps keep every wire, so the route's SPEF
+# serves.
+read_parasitics $main_corners $eco_dir/route.spef
+read_func_constraints
+set swap_lines [swap_slew_drivers]
+set db $out_dir/6_route.odb
+if {[lsearch -glob $swap_lines "*: * to *"] >= 0} {
+  set db $eco_dir/vt_swap.odb
+  write_checkpoint $db
+}
 if {$apart_corners eq ""} {
-  read_parasitics $main_corners $eco_dir/route.spef
-  read_func_constraints
   set before [corner_figures $main_corners]
   set sink_groups [clock_sink_groups]
 } else {
-  set before [time_corners $out_dir/6_route.odb $eco_dir/route.spef before]
+  set before [time_corners $db $eco_dir/route.spef before]
   set sink_groups {}
 }
 set misses [corner_misses $before]
@@ -745,15 +840,18 @@ if {[info exists eco_block_edge_keepout]} {
 }
 
 set summary [list \
-  [format "margins  setup %.1f ps, hold %.1f ps (a miss is a slack below them)" $eco_setup_margin $eco_hold_margin] \
-  {*}[figure_lines "routed database (6_route.odb)" $before]]
+  [format "margins  setup %.1f ps, hold %.1f ps (a miss is a slack below them)" $eco_setup_margin $eco_hold_margin]]
+if {$swap_lines ne ""} {
+  lappend summary "slew limits on the routed database ([join $main_corners {, }]):" {*}$swap_lines
+}
+lappend summary {*}[figure_lines "routed database ([file tail $db])" $before]
 
-# No miss: the routed database goes on unchanged, byte for byte. The copy
+# No miss: the routed database, with any Vt swaps, goes on as it is. The copy
 # takes the time of the copy, not the source's, so that make finds it newer
 # than the stage's stamp.
 if {$misses eq ""} {
-  lappend summary "no setup or hold miss at any corner: 6_eco.odb is a copy of 6_route.odb"
-  file copy -force $out_dir/6_route.odb $out_dir/6_eco.odb.tmp
+  lappend summary "no setup or hold miss at any corner: 6_eco.odb is a copy of [file tail $db]"
+  file copy -force $db $out_dir/6_eco.odb.tmp
   file mtime $out_dir/6_eco.odb.tmp [clock seconds]
   file rename -force $out_dir/6_eco.odb.tmp $out_dir/6_eco.odb
   write_lines $out_dir/reports/eco_summary.txt $summary
@@ -766,8 +864,8 @@ lappend summary "misses   [join $misses {, }]"
 # rounds back (eco_rounds 0): the routed database goes on unchanged, and the
 # misses stand in the summary and in the final reports.
 if {[info exists eco_rounds] && !$eco_rounds} {
-  lappend summary "repair rounds held back (eco_rounds 0): 6_eco.odb is a copy of 6_route.odb"
-  file copy -force $out_dir/6_route.odb $out_dir/6_eco.odb.tmp
+  lappend summary "repair rounds held back (eco_rounds 0): 6_eco.odb is a copy of [file tail $db]"
+  file copy -force $db $out_dir/6_eco.odb.tmp
   file mtime $out_dir/6_eco.odb.tmp [clock seconds]
   file rename -force $out_dir/6_eco.odb.tmp $out_dir/6_eco.odb
   write_lines $out_dir/reports/eco_summary.txt $summary
@@ -780,7 +878,6 @@ set rounds [list $main_corners]
 foreach corner $apart_corners {
   lappend rounds $corner
 }
-set db $out_dir/6_route.odb
 set spef $eco_dir/route.spef
 set drc $out_dir/reports/route_drc.rpt
 set index 0
