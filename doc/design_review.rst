@@ -525,11 +525,23 @@ and medium where a margin or a rate is lost.
        the flow's timing reads it, and the slow pin's edge under 55 ps,
        with 567 nets rerouted and none left in violation. Built so by make,
        the slice passes its whole sign-off run, with port skew 45.3 ps at
-       SS against 47.15 ps and the slowest clock pin at 43.6 ps at TT. The
-       top keeps ``eco_rounds 0`` until its route is clean (R26).
+       SS against 47.15 ps and the slowest clock pin at 43.6 ps at TT. On
+       the routed slice of ``slice_route_7`` the round (three hold buffers
+       and two clock sink buffers) stopped twice in its detailed route's
+       third pass with DRT-1231 on D pins that it had not touched, and each
+       retry routed the whole slice again from its first pass; the third
+       was stopped for memory beside the top's route. The slice's rounds
+       are held back again, so its clock sinks stand as routed, and sign-off
+       judges them. The stage now mends a pin over its slew limit by
+       swapping its net's driver to the next faster Vt flavour, which keeps
+       every wire: one flop, RVT to LVT, cleared the slice's three pins. The
+       top runs its rounds, and a round puts a routing obstruction outside a
+       slice's edge at each route violation there before routing its nets
+       again (R26); that round has not yet run.
      - ECO sessions of runs ``slice_route_5`` and ``slice_route_6``
        (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
-       make and the slice's sign-off run on it (runs/slice_eco_2.rst)
+       make and the slice's sign-off run on it (runs/slice_eco_2.rst); the
+       stopped round and the Vt swap of run ``slice_route_7``
    * - R30
      - One ``make signoff`` from an empty build folder takes longer than a
        working session: the top alone took about four hours to route

@@ -73,6 +73,44 @@ The detailed route's first passes, at six threads, against those of
   placement violations   0
 
 The route ended clean after 2 h 49 min, against 1 h 36 min in
-``slice_route_6``; its first two passes took 38 and 57 minutes. The ECO
-round began as this record was written. Extraction, the routed views and
-the slice's sign-off run had not run on this commit.
+``slice_route_6``; its first two passes took 38 and 57 minutes.
+
+ECO stage
+---------
+
+The routed slice, extracted and timed at each corner (reports/
+eco_summary.txt)::
+
+  SS  setup WNS     6.7 ps   hold WNS    22.7 ps
+  TT  setup WNS   225.0 ps   hold WNS    12.1 ps
+  FF  setup WNS   297.7 ps   hold WNS     4.6 ps
+  misses   clock sinks (2 groups)
+
+No corner missed setup or hold. The two groups are clock sinks past the
+stage's own bars (a port register more than 40 ps after the port
+registers' mean at SS, or a clock pin slower than 65 ps), which sign-off
+bounds at 47.15 ps of port skew and 75 ps of clock-pin slew. The round
+that moves them added three hold buffers (to the 10 ps aim) and the two
+sink buffers, then routed again. Its detailed route stopped twice in its
+third pass with DRT-1231 on D pins that the round had not touched
+(``u_quadtree.scan_min[7][3]_reg``, ``u_link_rx.g_level[4].g_node[9].
+value[193]_reg``, then ``u_quadtree.scan_min[4][7]_reg``). After each stop
+the flow takes the named net's wires away and routes again, and each time
+the router began with its first pass over the whole slice: 910, then 1,323
+violations after the first pass, about 35 minutes each at six threads and
+21 GB beside the top's route. The third attempt was stopped for memory
+3 h 13 min after the stage began, and make ended the slice there.
+
+The slice's rounds are now held back (flow/fbc_slice/eco_settings.tcl),
+and the stage reruns on the routed database in 2 minutes. Its first run
+passed 6_route.odb on unchanged, and the final stage counted three pins
+over the slew limit at SS, all on one net: ``u_link_rx.in_data[0]_reg``
+drives ``place4955`` and a scan input across the link receiver, 338.9 ps
+at its own output and 360.8 ps at the scan input against 320 ps. The
+stage now swaps such a net's driver to its next faster Vt flavour, which
+keeps the cell's outline and pins and every wire (flow/scripts/eco.tcl)::
+
+  u_link_rx.in_data[0]_reg: SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L
+
+That one swap clears the three pins, with setup and hold unchanged at
+every corner on the route's SPEF.

@@ -775,6 +775,20 @@ switch -- $session {
     repair_round
     exit 0
   }
+  swap {
+    # Vt swaps for slew on a database read without extraction
+    set corners $::env(ECO_CORNERS)
+    read_corners $corners
+    read_db $::env(ECO_DB)
+    read_parasitics $corners $::env(ECO_SPEF)
+    read_func_constraints
+    set lines [swap_slew_drivers]
+    if {[lsearch -glob $lines "*: * to *"] >= 0} {
+      write_checkpoint $::env(ECO_OUT)
+    }
+    write_lines $::env(ECO_RESULT) $lines
+    exit 0
+  }
   default {
     stage_error "no eco session $session"
   }
@@ -812,17 +826,32 @@ proc time_corners {db spef tag {report ""}} {
 
 # Slew misses are mended first, by Vt swaps on the routed database, which
 # then stands in for it. The swaps keep every wire, so the route's SPEF
-# serves.
-read_parasitics $main_corners $eco_dir/route.spef
-read_func_constraints
-set swap_lines [swap_slew_drivers]
+# serves. They are made in a session of their own that reads the routed
+# database without extracting it, as the final stage writes its files ahead
+# of extraction, which drops the router's patches: the slice's database
+# written after extraction (run slice_route_7) gave a GDS that sign-off
+# found 7 M2 shapes of the database short of.
 set db $out_dir/6_route.odb
-if {[lsearch -glob $swap_lines "*: * to *"] >= 0} {
-  set db $eco_dir/vt_swap.odb
-  write_checkpoint $db
+set swap_result $eco_dir/vt_swap.txt
+file delete $swap_result $eco_dir/vt_swap.odb
+set failure [run_session swap vt [list ECO_CORNERS $main_corners ECO_DB $db ECO_SPEF $eco_dir/route.spef \
+  ECO_RESULT $swap_result ECO_OUT $eco_dir/vt_swap.odb]]
+if {$failure ne ""} {
+  stage_error $failure
 }
-if {$apart_corners eq ""} {
+set swap_lines [read_lines $swap_result]
+if {[file exists $eco_dir/vt_swap.odb]} {
+  set db $eco_dir/vt_swap.odb
+}
+if {$apart_corners eq "" && $db eq "$out_dir/6_route.odb"} {
+  read_parasitics $main_corners $eco_dir/route.spef
+  read_func_constraints
   set before [corner_figures $main_corners]
+  set sink_groups [clock_sink_groups]
+} elseif {$apart_corners eq ""} {
+  set before [time_corners $db $eco_dir/route.spef before]
+  read_parasitics $main_corners $eco_dir/route.spef
+  read_func_constraints
   set sink_groups [clock_sink_groups]
 } else {
   set before [time_corners $db $eco_dir/route.spef before]
