@@ -26,7 +26,9 @@ Clock tree                18 min     setup -242.1 ps at SS (TNS -43.6 ns),
 Global route              43 min     setup -32.2 ps at SS (TNS -0.054 ns),
                                      hold +10.2 ps, no overflow, 1,527,864
                                      um of wire
-Detailed route            begun      after the slice's route
+Detailed route            5 h        stopped by the stage's 5 h time-out
+                                     in its 15th pass, 99 violations after
+                                     its 14th
 ========================= ========== ========================================
 
 The top reached global routing 1 h 14 min after the run began, beside the
@@ -68,10 +70,41 @@ band tile ports    2,452   123.7   +0.8
 cfg_clk registers  156     26.7    +21.2
 ================== ======= ======= ========
 
-Not yet run
------------
+Detailed route
+--------------
 
-The top's detailed route waited for the slice's route (mk/backend.mk) and
-began at 03:23, as this record was written, so no pass of it is recorded. Extraction, the top's
-sign-off run, flat timing, port skew and the scan shift simulation on this
-commit are still to come.
+The route began at 03:47, beside the slice's ECO round (six threads, about
+21 GB), and ran at 14 threads, so that 20 threads shared 15 cores and the
+two sessions held 44 to 46 of the machine's 47 GB. Violations after each
+pass (the router's own counts, reports of route.log)::
+
+  passes 0 to 4    25,058  4,032  2,632  207  144
+  passes 5 to 14   138  136  134  130  125  125  122  122  112  99
+  top_grid_9       18,681  2,862  1,561  150  110 ... 28 after pass 13
+
+By the router's own elapsed times the first pass took about 59 minutes,
+the second 1 h 37 min, the third 45 and the fourth 29 minutes, against 26
+and 32 minutes for the first two in ``top_grid_9`` at the same thread
+count alone; the passes from the sixth on took about four minutes each,
+counted between their starts. At 08:47 the
+stage's time-out (``ROUTE_TIMEOUT``, 5 h, mk/backend.mk) stopped the
+session in its 15th pass, at 84 violations a fifth of the way through it,
+and no 6_route.odb was written. The first pass
+left 34% more violations than in ``top_grid_9`` (25,058 against 18,681),
+with the engines' 4,536 more cells in the band and 10.6% more global route
+wire; the count from pass 4 on stayed four to five times that run's.
+
+Two things follow for the next route of the top. It must run alone, not
+beside the slice's ECO round, for its time and for memory: the slice's
+round was stopped for memory while both ran (runs/slice_route_7.rst). And
+at about four minutes a pass from the sixth, the 40 passes of the flow
+would have needed about 6 h 40 min from the start at this pace, past the
+5 h time-out.
+
+Not run
+-------
+
+The top's ECO round, with the routing obstructions at the slices' edges
+that the flow now puts in (flow/scripts/eco.tcl), its final stage,
+extraction, GDS, its sign-off run, flat timing, port skew and the scan
+shift simulation on this commit.
