@@ -87,7 +87,10 @@ slice_route_7      slice  2d5f3b0 (22) detailed     --       --         --      
                                        route                                                      passes 0 to 2, 0 after 8
 top_route_10       top    2d5f3b0 (22) placement    +0.4     0.0        +13.0    --        --    9,374 um2 cells, 76.81%
 top_route_10       top    2d5f3b0 (22) clock tree   -242.1   -43,619    +8.8     --        --    71,432 cells without fill
+slice_route_7      slice  2d5f3b0 (23) final        +6.7     0.0        +4.6     0         0     7,198 um2 cells, 58.32%
 top_route_10       top    2d5f3b0 (22) global route -32.2    -54        +10.2    0         --    71,947 cells without fill
+top_route_10       top    2d5f3b0 (22) detailed     --       --         --       --        99    stopped by the 5 h time-out
+                                       route                                                      in pass 15
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -192,6 +195,10 @@ in runs/shift_clocks_1.rst.
 slice at six threads and the top at eight beside it (runs/slice_route_7.rst,
 runs/top_route_10.rst). Every figure rests on the SRAMs' scaled views and is
 an estimate.
+
+(23) The routed slice of (22), extracted at each corner, with one Vt swap
+by the ECO stage of the flow of commit 275967b and no repair round; its
+sign-off run is in README.rst, Sign-off.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -312,4 +319,5 @@ Records
   queue against header line writes, and the engines' six-slot rings for the
   W rate, with the bench figures before and after.
 * slice_route_7.rst and top_route_10.rst: both levels on the RTL of commit
-  2d5f3b0 by one make signoff, as far as that run had gone.
+  2d5f3b0 by one make signoff: the slice routed, its stopped ECO round and
+  Vt swap, and the top's detailed route stopped by its time-out.
