@@ -244,7 +244,10 @@ edge 2 after acceptance:
 * A write response shows in lookups from the third cycle after its
   ``link_out_resp`` pulse at the slice. A lookup whose SRAM read falls in the
   pulse's cycle or in the two after it may give either the earlier or the
-  later outcome.
+  later outcome. At the top, a B handshake on edge e gives that pulse in the
+  cycle that ends with edge e + 2, so the response shows in lookups accepted
+  on edge e + 3 or later, and a lookup accepted on edges e to e + 2 may give
+  either outcome.
 * A superblock is coded at most once at a time in its slice: a second
   superblock with the same number waits in staging until the first one's
   body has all its responses. A superblock must not be sent again while a

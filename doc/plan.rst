@@ -550,7 +550,7 @@ eight slices would take 8 pixels a cycle, 32 bytes, against the locked
 throughput goal of 62.7 bytes a cycle, so it would move the function. P = 2 is
 the smallest value that keeps the function, and the design is built at P = 2.
 The slice is 40,628 cells in that run and 41,276 with the packer's beat queue
-at 8 entries (run ``slice_route_7``), about 65% over its estimate, so the
+at 5 entries (run ``slice_route_7``), about 59% over its estimate, so the
 planned size moves with it. Most of the excess is in the quadtree, whose node
 difference stage handles one node a cycle at every P, and in the ingress
 buffer, whose 14 entries of 256 bits are about 3,600 flops. P = 4 would pass
