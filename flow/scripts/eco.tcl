@@ -468,6 +468,24 @@ proc block_edge_keepouts {edge_violations} {
 # SL), which keeps the cell's outline and pins, so that no wire moves. The
 # swap repeats while the pin is over its limit and a faster flavour is left.
 # Returns a line for each swap, and a line for each pin still over.
+#
+# The timer's check holds each pin to the data limit alone: on the routed
+# slice of run slice_route_7 it gave delaybuf_7_clk/Y, a clock tree buffer
+# with a 78.1 ps edge at SS, the 320 ps limit. The clock network's pins
+# (those the clocks reach, and the drivers of their nets) are therefore held
+# to the constraints' clock-path limit here.
+proc clock_path_slew_limit {} {
+  global constraints_dir level
+  set sdc $constraints_dir/$level/func.sdc
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\s} $text match limit]} {
+    stage_error "no clock-path slew limit in $sdc"
+  }
+  return $limit
+}
+
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -476,6 +494,17 @@ proc slew_violators {} {
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+)\s+\(VIOLATED\)} $line match pin slack]} {
       dict set pins $pin 1
+    }
+  }
+  set limit [clock_path_slew_limit]
+  set loads [get_pins -hierarchical -filter "is_clock==1" *]
+  set network $loads
+  if {$loads ne ""} {
+    lappend network {*}[get_pins -quiet -of_objects [get_nets -of_objects $loads] -filter "direction==output"]
+  }
+  foreach pin $network {
+    if {[get_property $pin slew_max] > $limit} {
+      dict set pins [get_full_name $pin] 1
     }
   }
   return [dict keys $pins]
