@@ -535,13 +535,18 @@ and medium where a margin or a rate is lost.
        judges them. The stage now mends a pin over its slew limit by
        swapping its net's driver to the next faster Vt flavour, which keeps
        every wire: one flop, RVT to LVT, cleared the slice's three pins. The
-       top runs its rounds, and a round puts a routing obstruction outside a
+       swap also holds each clock network pin to the constraints'
+       clock-path limit, which the timer's own check leaves at the data
+       limit: the slice's tree buffer ``delaybuf_7_clk`` went to LVT, and
+       its edge from 78.1 to under 75 ps at SS. The slice so built ends
+       SIGNOFF PASS. The top runs its rounds, and a round puts a routing obstruction outside a
        slice's edge at each route violation there before routing its nets
        again (R26); that round has not yet run.
      - ECO sessions of runs ``slice_route_5`` and ``slice_route_6``
        (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
        make and the slice's sign-off run on it (runs/slice_eco_2.rst); the
-       stopped round and the Vt swap of run ``slice_route_7``
+       stopped round, the Vt swaps and the sign-off run of run
+       ``slice_route_7`` (runs/slice_route_7.rst)
    * - R30
      - One ``make signoff`` from an empty build folder takes longer than a
        working session: the top alone took about four hours to route

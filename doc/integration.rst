@@ -10,9 +10,10 @@ edge. The ports, registers and reset rules are in the interface
 specification. These notes give what the GPU must provide around the block,
 its physical and timing views, and how they are built.
 
-Neither level is signed off. The figures below come from the routed top of
-run ``top_route_7``, which was built on the routed slice of run
-``slice_route_4``. That top still misses setup, hold, port-register skew,
+The slice of run ``slice_route_7`` (commit 2d5f3b0) is signed off; the top
+is not, and no top has yet been built on that slice. The figures below come
+from the routed top of run ``top_route_7``, which was built on the routed
+slice of run ``slice_route_4``. That top still misses setup, hold, port-register skew,
 routing, DRC and LVS, as listed under What was run.
 
 What the surroundings must provide
@@ -482,9 +483,9 @@ For example, once the slice is rebuilt and before the top is built on it::
     make handoff HANDOFF_LEVELS=fbc_slice
     make handoff-commit HANDOFF_LEVELS=fbc_slice
 
-The hand-off is not signed off. It goes on from the best routed databases,
-the top of ``top_route_7`` and the slice of ``slice_route_4``, until one run
-signs off both levels.
+The top's hand-off is not signed off. It goes on from the best routed
+databases, the top of ``top_route_7`` and the slice of ``slice_route_4``,
+until one run signs off both levels.
 
 What was run
 ------------

@@ -91,6 +91,8 @@ slice_route_7      slice  2d5f3b0 (23) final        +6.7     0.0        +4.6    
 top_route_10       top    2d5f3b0 (22) global route -32.2    -54        +10.2    0         --    71,947 cells without fill
 top_route_10       top    2d5f3b0 (22) detailed     --       --         --       --        99    stopped by the 5 h time-out
                                        route                                                      in pass 15
+slice_route_7      slice  2d5f3b0 (24) final        +6.7     0.0        +4.6     0         0     7,198 um2 cells, 58.32%; SIGNOFF
+                                                                                                  PASS
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -199,6 +201,11 @@ an estimate.
 (23) The routed slice of (22), extracted at each corner, with one Vt swap
 by the ECO stage of the flow of commit 275967b and no repair round; its
 sign-off run is in README.rst, Sign-off.
+
+(24) The routed slice of (22) after the ECO stage of the flow of commit
+360b3d8, which also swapped the clock tree buffer ``delaybuf_7_clk`` to LVT
+for the clock-path slew limit, and its whole sign-off run
+(runs/slice_route_7.rst, Sign-off).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -319,5 +326,6 @@ Records
   queue against header line writes, and the engines' six-slot rings for the
   W rate, with the bench figures before and after.
 * slice_route_7.rst and top_route_10.rst: both levels on the RTL of commit
-  2d5f3b0 by one make signoff: the slice routed, its stopped ECO round and
-  Vt swap, and the top's detailed route stopped by its time-out.
+  2d5f3b0 by one make signoff: the slice routed, its stopped ECO round,
+  its Vt swaps and its whole sign-off run, and the top's detailed route
+  stopped by its time-out.

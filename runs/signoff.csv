@@ -1,23 +1,28 @@
 name,figure,value
+fbc_slice,bench_body11_tile_bytes_per_cycle,64
+fbc_slice,bench_body13_tile_bytes_per_cycle,64
+fbc_slice,bench_body14_tile_bytes_per_cycle,63.97
+fbc_slice,bench_body15_tile_bytes_per_cycle,64
 fbc_slice,bench_compression_ratio,2.301
 fbc_slice,bench_flood_tile_bytes_per_cycle,64
 fbc_slice,bench_lookup_cycles,5
-fbc_slice,bench_raw_compression_ratio,0.985
-fbc_slice,bench_raw_tile_bytes_per_cycle,50.83
+fbc_slice,bench_raw_tile_bytes_per_cycle,63.02
+fbc_slice,bench_raw_w_bytes_per_cycle,64
 fbc_slice,bench_stall_tile_bytes_per_cycle,64
 fbc_slice,bench_tile_bytes_per_cycle,64
-fbc_slice,cell_area_um2,6954.49
+fbc_slice,bench_w_beats_after_stall,64
+fbc_slice,cell_area_um2,7140.79
 fbc_slice,core_area_um2,17570.6
 fbc_slice,die_area_um2,18152.9
 fbc_slice,excepted_endpoints,0
 fbc_slice,exceptions,4
-fbc_slice,hold_slack_ns,0.011114
+fbc_slice,hold_slack_ns,0.004562
 fbc_slice,period_ns,0.943
-fbc_slice,power_mw,22.4761
-fbc_slice,setup_slack_ns,0.029382
-fbc_slice,synth_cells,40165
-fbc_slice,timed_endpoints,39534
-fbc_slice,wire_length_um,387941
+fbc_slice,power_mw,22.6581
+fbc_slice,setup_slack_ns,0.006745
+fbc_slice,synth_cells,41222
+fbc_slice,timed_endpoints,40171
+fbc_slice,wire_length_um,397151
 fbc_top,bench_compression_ratio,2.301
 fbc_top,bench_flood_tile_bytes_per_cycle,64
 fbc_top,bench_lookup_cycles,5

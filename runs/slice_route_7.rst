@@ -114,3 +114,47 @@ keeps the cell's outline and pins and every wire (flow/scripts/eco.tcl)::
 
 That one swap clears the three pins, with setup and hold unchanged at
 every corner on the route's SPEF.
+
+Clock-path slew
+---------------
+
+The own clock_slew check (``make clock-slew LEVEL=fbc_slice``) read one pin
+over the constraints' 75 ps clock-path limit on that database, in both
+modes at SS::
+
+  func   SS   10854 pins   worst 78.1 ps   1 over   delaybuf_7_clk/Y
+
+``delaybuf_7_clk`` is a BUFx12f tree buffer that drives the clock pins of
+two SRAMs. The swap session had passed it, because the timer held every
+pin to the 320 ps data limit. The stage now holds each clock network pin
+(each pin the clocks reach, and the driver of its net) to the clock-path
+limit of constraints/fbc_slice/func.sdc (flow of commit 360b3d8). It then
+made two swaps::
+
+  u_link_rx.in_data[0]_reg: SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L
+  delaybuf_7_clk: BUFx12f_ASAP7_75t_R to BUFx12f_ASAP7_75t_L
+
+On the route's SPEF, slack read as before at every corner. The final stage
+and the views ran again: the LEF and the three timing models came out
+byte for byte as committed. The checks on the new database::
+
+  clock_slew   PASS, worst 71.3 ps at SS (u_link_rx.g_level[4].g_node[10].value[196]_reg/CLK)
+  slvt_share   PASS, 242 of 46,767 cells, 0.52%
+  scan_shift   PASS, 4 chains of 2,400 flops, 321 bits each (Icarus, 84 s)
+
+Sign-off
+--------
+
+Command: ``signoff run signoff/fbc_slice.toml --record -j 3``. It ran on
+that database, with the committed views, beside the top's detailed route,
+and it renewed runs/signoff.csv. Its last lines::
+
+  PASS  drc          3 of 3 items passed, 6247 s
+  PASS  mutants      2 of 2 items passed, 6536 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The run's figures were setup slack +6.7 ps and hold slack +4.6 ps, on
+40,171 timed endpoints. Cell area was 7,140.8 um2 and power 22.66 mW. The
+run counted 41,222 synthesized cells and 397,151 um of wire.
