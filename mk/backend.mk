@@ -11,9 +11,9 @@
 
 CTS_TIMEOUT ?= 5400
 GRT_TIMEOUT ?= 14400
-# The top's detailed route runs the router's whole schedule, which took
-# 3 h 2 min at 14 threads alone in a scratch run (run top_grid_9), and had
-# not ended after 5 h beside the slice's ECO round (run top_route_10).
+# The top's detailed route stops after 15 passes, which took 4 h 7 min at
+# 14 threads alone (run top_route_11) and longer beside the slice's ECO
+# round (run top_route_10).
 ROUTE_TIMEOUT ?= 25200
 ECO_TIMEOUT ?= 10800
 FINAL_TIMEOUT ?= 3600

@@ -1,11 +1,15 @@
 # Top engineering change settings, read by the ECO stage alone
 
-# One round at SS and TT, and one at FF, each repairing setup by sizes and
-# hold with buffers, and routing again the nets that they touch. After the
-# top's global route three lookup responses missed setup at SS by up to
-# 32.2 ps (run top_route_10): a round's reach. Up to run top_cts_4 the top
-# missed by a third of the clock and the rounds were held back.
-set eco_rounds 1
+# A round repairs setup by sizes and hold with buffers, and routes again
+# the nets that they touch. After the top's global route three lookup
+# responses missed setup at SS by up to 32.2 ps (run top_route_10): a
+# round's reach. The rounds are held back: a round's detailed route starts
+# near the 99 violations that the route leaves, below the 100 at which the
+# router turns to the guides tiles passes that stalled the top's route (runs
+# top_route_10 and top_route_11, flow/fbc_top/settings.tcl). The routed
+# database, with the Vt swaps for slew, goes on to the final stage, and the
+# top's sign-off run reports what it misses.
+set eco_rounds 0
 
 # Route violations at the slices' edges
 # The router's whole schedule left 15 violations from its 36th pass on, each
