@@ -445,7 +445,15 @@ and medium where a margin or a rate is lost.
        schedule. The 15 are M6 shorts and spacing at the east edges of
        ``u_slice2`` and ``u_slice3`` and one M2 spacing at the west edge of
        ``u_slice2``: wire ends in the channels within spacing of the
-       slices' blockage, for the top's ECO round to mend.
+       slices' blockage, for the top's ECO round to mend. On commit
+       2d5f3b0, with the engines' 4,536 more cells in the band, the route
+       left 25,058 violations after the first pass and 99 after pass 14
+       (82 shorts on M2 to M7), the same alone as beside the slice's ECO
+       round, in 4 h 6 min at 14 threads. Below 100 violations the router
+       turns to guides tiles passes, and the first of them stalled on one
+       worker's initialization for more than 20 minutes, on one thread.
+       The route therefore ends after pass 14, and the top's ECO rounds,
+       whose route would start below that threshold, are held back.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585
        violations after the initial pass, 4,515 after the second) and
@@ -453,7 +461,8 @@ and medium where a margin or a rate is lost.
        census runs/top_band_census.rst and the scan order trials of run
        ``top_scan_8`` (initial pass at eight threads); the whole schedule of
        run ``top_grid_9`` and the column merges of run ``top_lookup_9``
-       (scratch runs); open in signoff/pending (``fbc_top:routing``)
+       (scratch runs); the routes of ``top_route_10`` and ``top_route_11``;
+       open in signoff/pending (``fbc_top:routing``)
    * - R27
      - The top's M5 straps joined the 1.6 um M8 straps through via arrays as
        tall as the strap, which left M6 pads 1.536 um tall against the
@@ -539,9 +548,12 @@ and medium where a margin or a rate is lost.
        clock-path limit, which the timer's own check leaves at the data
        limit: the slice's tree buffer ``delaybuf_7_clk`` went to LVT, and
        its edge from 78.1 to under 75 ps at SS. The slice so built ends
-       SIGNOFF PASS. The top runs its rounds, and a round puts a routing obstruction outside a
+       SIGNOFF PASS. A top round puts a routing obstruction outside a
        slice's edge at each route violation there before routing its nets
-       again (R26); that round has not yet run.
+       again (R26). The top's rounds are held back too, since their route
+       would start below the 100 violations at which the router's guides
+       tiles passes stalled the top's route (R26), so that round has not
+       yet run.
      - ECO sessions of runs ``slice_route_5`` and ``slice_route_6``
        (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
        make and the slice's sign-off run on it (runs/slice_eco_2.rst); the
@@ -572,7 +584,10 @@ and medium where a margin or a rate is lost.
        hours in series. The grid stage now takes about 3 minutes
        (runs/ci_checks.rst). A whole run from an empty build folder has not
        yet been timed; with the top's sign-off (1 h 46 min in
-       ``top_route_7``) and the own checks it is about six hours.
+       ``top_route_7``) and the own checks it is about six hours. On commit
+       2d5f3b0 the top's stages to global routing take 1 h 13 min and its
+       detailed route alone 4 h 6 min to pass 14 (run ``top_route_11``), so
+       the top alone needs more than five hours before its sign-off.
      - Stage times of runs ``slice_route_6`` and ``top_route_8``
        (runs/slice_route_6.rst, runs/top_route_8.rst)
    * - R31

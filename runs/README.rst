@@ -93,6 +93,8 @@ top_route_10       top    2d5f3b0 (22) detailed     --       --         --      
                                        route                                                      in pass 15
 slice_route_7      slice  2d5f3b0 (24) final        +6.7     0.0        +4.6     0         0     7,198 um2 cells, 58.32%; SIGNOFF
                                                                                                   PASS
+top_route_11       top    2d5f3b0 (25) detailed     --       --         --       --        99    after pass 14; stopped in pass
+                                       route                                                      15 (guides tiles)
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -206,6 +208,9 @@ sign-off run is in README.rst, Sign-off.
 360b3d8, which also swapped the clock tree buffer ``delaybuf_7_clk`` to LVT
 for the clock-path slew limit, and its whole sign-off run
 (runs/slice_route_7.rst, Sign-off).
+
+(25) The top's detailed route of (22) again, alone at 14 threads, on the
+flow of commit 520634a (runs/top_route_11.rst).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -329,3 +334,6 @@ Records
   2d5f3b0 by one make signoff: the slice routed, its stopped ECO round,
   its Vt swaps and its whole sign-off run, and the top's detailed route
   stopped by its time-out.
+* top_route_11.rst: the top's detailed route alone, pass by pass, its
+  first guides tiles pass stalled on one worker, and the flow's route cut
+  to 15 passes with the top's ECO rounds held back.
