@@ -232,16 +232,17 @@ set layer_adjustment 0.25
 # extracted wires read setup 27 ps worse than global routing (run slice_route_1).
 set route_setup_margin 30
 set route_slew_margin 20
-# The detailed route stops after 15 iterations, counting from 0, at the
-# top's pinned 14 threads. Below 100 violations the router leaves its
-# optimization passes for guides tiles passes, which route a box around each
-# violation's guides. On the top of commit 2d5f3b0 pass 14 left 99, and in
-# pass 15 one worker of the guides tiles pass sat in its initialization on
-# one thread for more than 20 minutes, with the rest of the pass done (run
-# top_route_11); the same pass ran past the stage's 5 h time-out in run
-# top_route_10. Passes 0 to 14 took 4 h 6 min, and the ECO stage and
-# sign-off take the violations that they leave.
-set route_iterations 15
+# The detailed route stops after pass 14, counting from 0, at the top's
+# pinned 14 threads: the router runs passes 0 to route_iterations, so that
+# 15 ran pass 15 as well (run top_route_12). Below 100 violations the router
+# leaves its optimization passes for guides tiles passes, which route a box
+# around each violation's guides. On the top of commit 2d5f3b0 pass 14 left
+# 99, and in pass 15 one worker of the guides tiles pass sat in its
+# initialization on one thread for more than 20 minutes, with the rest of the
+# pass done (runs top_route_11 and top_route_12); the same pass ran past the
+# stage's 5 h time-out in run top_route_10. Passes 0 to 14 took 4 h 6 min,
+# and the ECO stage and sign-off take the violations that they leave.
+set route_iterations 14
 # Each Vt flavour has its own implant, so every flavour's cells are offered.
 set decap_cells {}
 set fill_cells {}
