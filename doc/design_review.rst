@@ -452,8 +452,11 @@ and medium where a margin or a rate is lost.
        round, in 4 h 6 min at 14 threads. Below 100 violations the router
        turns to guides tiles passes, and the first of them stalled on one
        worker's initialization for more than 20 minutes, on one thread.
-       The route therefore ends after pass 14, and the top's ECO rounds,
-       whose route would start below that threshold, are held back.
+       The route therefore ends after pass 14 (``route_iterations 14``:
+       the router runs passes 0 to the count given, so 15 ran pass 15 again
+       in run ``top_route_12`` and stalled there), and the top's ECO
+       rounds, whose route would start below that threshold, are held
+       back.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585
        violations after the initial pass, 4,515 after the second) and

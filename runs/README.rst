@@ -95,6 +95,8 @@ slice_route_7      slice  2d5f3b0 (24) final        +6.7     0.0        +4.6    
                                                                                                   PASS
 top_route_11       top    2d5f3b0 (25) detailed     --       --         --       --        99    after pass 14; stopped in pass
                                        route                                                      15 (guides tiles)
+top_route_12       top    699dbd8 (26) detailed     --       --         --       --        99    after pass 14; stopped in pass
+                                       route                                                      15 (guides tiles)
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -211,6 +213,10 @@ for the clock-path slew limit, and its whole sign-off run
 
 (25) The top's detailed route of (22) again, alone at 14 threads, on the
 flow of commit 520634a (runs/top_route_11.rst).
+
+(26) The top rebuilt from synthesis on the flow of commit 699dbd8, whose
+placement, clock tree and global route gave the figures of (22) again, and
+its detailed route with the count set to 15 (runs/top_route_12.rst).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -337,3 +343,6 @@ Records
 * top_route_11.rst: the top's detailed route alone, pass by pass, its
   first guides tiles pass stalled on one worker, and the flow's route cut
   to 15 passes with the top's ECO rounds held back.
+* top_route_12.rst: the same route on commit 699dbd8, which ran pass 15
+  as well, since the router runs passes 0 to the count given, and stalled
+  in it again; the count is now 14.

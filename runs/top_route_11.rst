@@ -54,8 +54,10 @@ its pass 14 had left the same 99 violations, so by the rule above its pass
 What changed
 ------------
 
-- The route stops after pass 14 (``route_iterations 15``,
-  flow/fbc_top/settings.tcl), where it leaves 99 violations.
+- The route was set to stop after pass 14 (``route_iterations 15``,
+  flow/fbc_top/settings.tcl), where it leaves 99 violations. The router
+  runs passes 0 to the count given, so 15 ran pass 15 as well (run
+  ``top_route_12``), and the count is now 14.
 - The top's ECO rounds are held back (``eco_rounds 0``,
   flow/fbc_top/eco_settings.tcl). A round's route would start near those
   99 violations, under the threshold of the guides tiles passes. The ECO
