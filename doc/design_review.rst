@@ -9,7 +9,7 @@ the plan or the specification and the test or run that covers it. Rows R1 to
 R9 come from the first review of the plan, rows R10 to R13 from a second
 reading of the plan and the requirements, rows R14 to R21 were found while
 the design was built, and rows from R22 on by reading the routed levels of
-runs ``top_route_6`` to ``top_route_8`` against the requirements.
+runs ``top_route_6`` to ``top_route_13`` against the requirements.
 
 Severity is high where data is lost or corrupted or a locked goal is missed,
 and medium where a margin or a rate is lost.
@@ -448,15 +448,21 @@ and medium where a margin or a rate is lost.
        slices' blockage, for the top's ECO round to mend. On commit
        2d5f3b0, with the engines' 4,536 more cells in the band, the route
        left 25,058 violations after the first pass and 99 after pass 14
-       (82 shorts on M2 to M7), the same alone as beside the slice's ECO
-       round, in 4 h 6 min at 14 threads. Below 100 violations the router
-       turns to guides tiles passes, and the first of them stalled on one
-       worker's initialization for more than 20 minutes, on one thread.
-       The route therefore ends after pass 14 (``route_iterations 14``:
-       the router runs passes 0 to the count given, so 15 ran pass 15 again
-       in run ``top_route_12`` and stalled there), and the top's ECO
-       rounds, whose route would start below that threshold, are held
-       back.
+       (92 shorts on M2 to M7), the same alone as beside the slice's ECO
+       round. Below 100 violations the router turns to guides tiles
+       passes, and the first of them stalled on one worker twice (runs
+       ``top_route_11`` and ``top_route_12``). The top's route now steps
+       the router through its schedule to pass 14 and then through 18
+       rip-up-all passes (flow/fbc_top/route_steps.tcl): in run
+       ``top_route_13`` it left 117 violations after pass 14 and 40 after
+       the last pass, in 2 h 6 min at 14 threads, and wrote the routed
+       database. All 40 are at the east and west edges of the lower row's
+       slices, 36 of them M6 shorts inside a slice's obstruction, where
+       wires that cross a slice on M7 turn onto M6 at its edge. The route
+       now keeps V6 cuts out of a strip along each slice's east and west
+       edges (flow/fbc_top/route_steps.tcl); no route with them has
+       finished yet. The top's ECO rounds, whose route would start below
+       100 violations, are held back.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585
        violations after the initial pass, 4,515 after the second) and
@@ -464,7 +470,7 @@ and medium where a margin or a rate is lost.
        census runs/top_band_census.rst and the scan order trials of run
        ``top_scan_8`` (initial pass at eight threads); the whole schedule of
        run ``top_grid_9`` and the column merges of run ``top_lookup_9``
-       (scratch runs); the routes of ``top_route_10`` and ``top_route_11``;
+       (scratch runs); the routes of ``top_route_10`` to ``top_route_14``;
        open in signoff/pending (``fbc_top:routing``)
    * - R27
      - The top's M5 straps joined the 1.6 um M8 straps through via arrays as
@@ -590,7 +596,13 @@ and medium where a margin or a rate is lost.
        ``top_route_7``) and the own checks it is about six hours. On commit
        2d5f3b0 the top's stages to global routing take 1 h 13 min and its
        detailed route alone 4 h 6 min to pass 14 (run ``top_route_11``), so
-       the top alone needs more than five hours before its sign-off.
+       the top alone needs more than five hours before its sign-off. On a
+       new machine, with the stages started by hand in the order of
+       ``make signoff`` (runs ``slice_route_8`` and ``top_route_13``), the
+       top reached its detailed route 39 minutes after its synthesis
+       began, its stepped route took 2 h 6 min, and both levels had their
+       GDS 3 h 13 min after the slice's synthesis began; the slice's whole
+       sign-off run took 1 h 15 min beside the top's stages.
      - Stage times of runs ``slice_route_6`` and ``top_route_8``
        (runs/slice_route_6.rst, runs/top_route_8.rst)
    * - R31
@@ -615,9 +627,27 @@ and medium where a margin or a rate is lost.
        the old signal wires; 1.671% and 1.523% on the M5 grid). With the
        scan reorder of R26, the initial detailed pass left 18,681
        violations and the second 2,862, against 28,390 and 4,972 in
-       ``top_route_8``, and the whole schedule 15.
+       ``top_route_8``, and the whole schedule 15. On the routed top of
+       ``top_route_13``, with the engines' larger rings in the band,
+       sign-off's ir check finds 2.02% on VDD and 2.32% on VSS against
+       2%, in the channel east of ``u_slice1`` (open, ``fbc_top:ir``).
      - Run ``top_grid_9`` (scripts/grid_m4_tracks.tcl, the drop estimate
        with ``signoff run --only ir`` and scripts/ir_regions.py, and the
        router's whole schedule on the new grid); the grid stage's own
        checks (reports/grid_pads.txt, reports/grid_alignment.txt and the
        strip straps' vias)
+   * - R32
+     - In the shift mode at SS, scan_en reaches the SE pin of a clock gate in
+       ``u_slice7`` 1,208.5 ps after the 10 ns shift period allows, in the
+       flat timing of the routed levels of ``top_route_13``: the top's
+       scan_en net is a chain of 52 buffers, most of them driving about 50
+       SE pins and the next buffer, 5.3 ns from the port to the slice, and
+       the slice's own net a chain of 19 more. Each level's own timing
+       passes, since each times its scan_en from its own port budget.
+     - high
+     - Open. The scan_en nets want a tree, built like the clock gates'
+       enable or as a high-fanout net with a fanout bound, at both levels,
+       and a budget at the slice's scan_en port that the top's tree meets.
+     - Flat timing of ``top_route_13`` (``make handoff-flat-timing``,
+       shift_SS/setup_crossing.rpt); open in signoff/pending
+       (``flat_timing``)

@@ -97,6 +97,11 @@ top_route_11       top    2d5f3b0 (25) detailed     --       --         --      
                                        route                                                      15 (guides tiles)
 top_route_12       top    699dbd8 (26) detailed     --       --         --       --        99    after pass 14; stopped in pass
                                        route                                                      15 (guides tiles)
+slice_route_8      slice  2d5f3b0 (27) final        +6.7     0.0        +4.6     0         0     7,198 um2 cells, 58.32%; SIGNOFF
+                                                                                                  PASS; views as committed
+top_route_13       top    2d5f3b0 (27) detailed     --       --         --       0         40    after 33 passes, at the
+                                       route                                                      slices' east and west edges
+top_route_13       top    2d5f3b0 (27) final        -74.3    -147       -26.9    0         40    71,947 cells without fill
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -217,6 +222,13 @@ flow of commit 520634a (runs/top_route_11.rst).
 (26) The top rebuilt from synthesis on the flow of commit 699dbd8, whose
 placement, clock tree and global route gave the figures of (22) again, and
 its detailed route with the count set to 15 (runs/top_route_12.rst).
+
+(27) The flow of commit acec1f9 from an empty build folder on a new
+machine, the stages of ``make signoff`` started by hand in its order, the
+top's detailed route beside the slice's (runs/slice_route_8.rst,
+runs/top_route_13.rst). The placement, clock tree and global route of both
+levels gave the figures of (22) again. The top's final row gives setup at
+SS and hold at FF, extracted, after the ECO stage's Vt swaps.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -346,3 +358,9 @@ Records
 * top_route_12.rst: the same route on commit 699dbd8, which ran pass 15
   as well, since the router runs passes 0 to the count given, and stalled
   in it again; the count is now 14.
+* slice_route_8.rst: the slice of commit 2d5f3b0 built again from an empty
+  folder, identical to ``slice_route_7`` down to its views, and its whole
+  sign-off run.
+* top_route_13.rst: the top of commit 2d5f3b0 routed by the stepped route
+  to 40 violations at the slices' edges, through its ECO and final stages
+  and GDS, with its sign-off run, flat timing and port skew.
