@@ -10,10 +10,12 @@
 # optimization passes to its stubborn tiles and guides tiles passes, and on
 # the top its first guides tiles pass (pass 15) sat on one worker for more
 # than 20 minutes without progress, twice (runs top_route_11 and
-# top_route_12), after passes 5 to 14 had cut 138 violations to 99, 82 of
+# top_route_12), after passes 5 to 14 had cut 138 violations to 99, 92 of
 # them shorts on M2 to M7. Passes in rip-up-all mode stay in the optimization
 # flow at any count, and each visits only the workers that hold a violation.
-# The router has no option that leaves out the tiles passes.
+# The router has no option that leaves out the tiles passes. On the top of
+# run top_route_13 these steps left 117 violations after pass 14 and 40
+# after the last rip-up-all pass, and wrote the routed database.
 #
 # An ECO session that routes the violations' nets again on the routed
 # database was tried on the routed slice, outside the flow: its first
@@ -78,6 +80,47 @@ set route_cleanup_passes {
 # gives way to the rip-up-all passes.
 set route_tiles_threshold 100
 
+# Via keep-outs at the slices' east and west edges
+# The slices obstruct M1 to M6 over their whole outline and leave M7 open, so
+# that the top's vertical wires cross them on M7. A wire that runs on M7
+# over a slice and ends in the channel beside it must turn onto M6 there,
+# and the router turned it at the slice's edge, with the V6 cut and the M6
+# wire up to 0.35 um inside the slice's M6 obstruction: 36 of the 40
+# violations that the route of run top_route_13 left were such M6 shorts at
+# the east edges of u_slice1, u_slice2 and u_slice3 and the west edges of
+# u_slice2 and u_slice3, and one more was two nets on one M7 track just
+# inside u_slice2's east edge. For the route, each slice gets a V6
+# obstruction along its east and west edges, route_edge_via_inside (um)
+# inside the outline and route_edge_via_outside outside it, so that no cut
+# from M7 to M6 can stand where its M6 pad would reach the slice's
+# obstruction (the pad reaches 0.027 um past the cut's centre, and M6
+# spacing is 0.032 um). The obstructions are taken out again once the route
+# has ended, before the database is written.
+set route_edge_via_inside 1.0
+set route_edge_via_outside 0.08
+
+proc route_edge_via_keepouts {} {
+  global route_edge_via_inside route_edge_via_outside
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer V6]
+  set inside [expr {round($route_edge_via_inside * $dbu)}]
+  set outside [expr {round($route_edge_via_outside * $dbu)}]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    foreach {x1 x2} [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}] \
+                        [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]] {
+      lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  puts "route steps: [llength $obstructions] V6 keep-outs at the blocks' east and west edges"
+  return $obstructions
+}
+
 rename detailed_route router_detailed_route
 
 # Takes route.tcl's arguments: -droute_end_iter, -output_drc and -verbose.
@@ -90,6 +133,7 @@ proc detailed_route {args} {
     }
   }
   set last $options(-droute_end_iter)
+  set keepouts [route_edge_via_keepouts]
   router_detailed_route -single_step_dr -output_drc $options(-output_drc) -verbose $options(-verbose)
   set pass 0
   set count -1
@@ -115,6 +159,9 @@ proc detailed_route {args} {
   }
   puts "route steps: $pass passes, $count violations"
   drt::step_end
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 proc route_step {pass step} {
