@@ -460,8 +460,11 @@ and medium where a margin or a rate is lost.
        slices, 36 of them M6 shorts inside a slice's obstruction, where
        wires that cross a slice on M7 turn onto M6 at its edge. The route
        now keeps V6 cuts out of a strip along each slice's east and west
-       edges (flow/fbc_top/route_steps.tcl); no route with them has
-       finished yet. The top's ECO rounds, whose route would start below
+       edges (flow/fbc_top/route_steps.tcl). In its first run, stopped in
+       pass 3 (``top_route_14``), the passes that keep to the guides put 53
+       to 88 cuts inside the keep-outs and left the M6 shorts as they were, so
+       the guides turn at the edges; the passes off the guides were not
+       reached. The top's ECO rounds, whose route would start below
        100 violations, are held back.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585

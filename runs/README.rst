@@ -102,6 +102,8 @@ slice_route_8      slice  2d5f3b0 (27) final        +6.7     0.0        +4.6    
 top_route_13       top    2d5f3b0 (27) detailed     --       --         --       0         40    after 33 passes, at the
                                        route                                                      slices' east and west edges
 top_route_13       top    2d5f3b0 (27) final        -74.3    -147       -26.9    0         40    71,947 cells without fill
+top_route_14       top    2d5f3b0 (28) detailed     --       --         --       0         2,689 after pass 2; stopped in pass
+                                       route                                                      3 by the session's end
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -229,6 +231,9 @@ top's detailed route beside the slice's (runs/slice_route_8.rst,
 runs/top_route_13.rst). The placement, clock tree and global route of both
 levels gave the figures of (22) again. The top's final row gives setup at
 SS and hold at FF, extracted, after the ECO stage's Vt swaps.
+
+(28) The top's detailed route of (27) on its global route, with the V6
+keep-outs of commit 8d234ce (runs/top_route_14.rst).
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -364,3 +369,6 @@ Records
 * top_route_13.rst: the top of commit 2d5f3b0 routed by the stepped route
   to 40 violations at the slices' edges, through its ECO and final stages
   and GDS, with its sign-off run, flat timing and port skew.
+* top_route_14.rst: the top's route with V6 keep-outs at the slices'
+  edges, stopped in pass 3, with the cuts the guide-following passes put
+  inside the keep-outs.

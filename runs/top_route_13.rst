@@ -78,8 +78,8 @@ them on M7; a wire that runs on M7 over a slice and ends in the channel
 must turn onto M6, and the router turned it at the edge, inside the
 obstruction. The one M7 short is two nets on one M7 track just inside
 ``u_slice2``'s east edge, and the spacing and end-of-line markers are M6
-wire ends 0.005 and 0.053 um outside an edge. The next route keeps V6 cuts
-out of a strip along those edges (run ``top_route_14``).
+wire ends 0.005 and 0.053 um outside an edge. The flow now keeps V6 cuts
+out of a strip along those edges (runs/top_route_14.rst).
 
 ECO stage
 ---------
