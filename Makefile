@@ -49,12 +49,15 @@ $(SRAM_VIEWS) &: scripts/sram_views.py $(foreach master,$(SRAM_MASTERS),$(FLOW_H
 sram-views: $(SRAM_VIEWS)
 
 # Slice views for the top
-# The top is built on the views of the slice's clock tree stage, one timing
-# model a corner, so that it need not wait for the slice's route. Its ECO and
-# final stages, its GDS and sign-off take the routed slice's views.
-# SLICE_VIEW_SET=place takes the estimate from the slice's placement instead
-# (CI), and SLICE_VIEW_SET=route builds the top on the routed views.
-SLICE_VIEW_SET ?= cts
+# The top is built on the routed slice's views, one timing model a corner.
+# SLICE_VIEW_SET=cts builds it on the views of the slice's clock tree stage,
+# so that it need not wait for the slice's route; the top's clock tree is
+# then balanced to a latency that the routed slice does not have, and the
+# routed top of run top_route_13, built so, missed hold at FF on the
+# slices' link inputs on the routed views. SLICE_VIEW_SET=place takes the
+# estimate from the slice's placement (CI). The ECO and final stages, the GDS
+# and sign-off always take the routed views.
+SLICE_VIEW_SET ?= route
 ROUTED_VIEWS_DIR := build/fbc_slice/views
 ROUTED_SLICE_VIEWS := $(ROUTED_VIEWS_DIR)/fbc_slice.lef $(foreach corner,SS TT FF,$(ROUTED_VIEWS_DIR)/fbc_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_SET),place)

@@ -39,3 +39,91 @@ set global_route_options {-resistance_aware -critical_nets_percentage 30}
 # this stage does not load: 1,512 buffers went, and hold at SS then read
 # -228.1 ps before its repair (run top_cts_3).
 set route_setup_options {-skip_buffer_removal}
+
+# M7 keep-outs along the slices' east and west edges
+# A wire that crosses a slice on M7 and ends in the channel beside it turns
+# onto M6 there. Global routing counts capacity by grid cell, and the grid
+# cell that holds a slice's east or west edge has M6 tracks in its channel
+# part and M7 tracks over its whole width, so that its guides turn from M7 to
+# M6 in that cell. The detailed router then put some of those M7 wires on
+# tracks over the slice and their V6 cuts and M6 wires inside the slice's M6
+# obstruction: 37 of the 40 violations of run top_route_13, and with V6
+# keep-outs in the detailed route alone the guide-following passes kept
+# every one of those shorts (run top_route_14). An M7 obstruction over the
+# slice's side of each such grid cell leaves global routing only the
+# channel's M7 tracks in it, so that every M7 track that can turn onto M6
+# there lies in the channel. The obstructions reach route_edge_strip_width
+# (um) in from each east and west edge, over the slice's whole height; the
+# stage checks after its first global route that each strip covers the
+# slice's side of the grid cell on its edge. They stay in the database, for
+# the ECO stage's routes too.
+set route_edge_strip_width 1.62
+
+proc level_route_obstructions {} {
+  global route_edge_strip_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set width [expr {round($route_edge_strip_width * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
+    odb::dbObstruction_create $block $layer [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
+    incr count 2
+  }
+  puts "routing: $count M7 keep-outs of $route_edge_strip_width um inside the blocks' east and west edges"
+}
+
+# Each block edge against the global routing grid: the grid line at or
+# inside the edge that bounds the edge's grid cell must lie within the strip.
+# Returns one line for each edge whose cell reaches past its strip.
+proc route_edge_strip_misses {strip_width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines [[$block getGCellGrid] getGridX]
+  if {[llength $lines] < 2} {
+    stage_error "routing: no global routing grid to check the edge keep-outs against"
+  }
+  set width [expr {round($strip_width * $dbu)}]
+  set misses {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [$box xMin]
+    set east [$box xMax]
+    # the first grid line at or east of the west edge, the last at or west of
+    # the east edge
+    set inner_west ""
+    set inner_east ""
+    foreach x $lines {
+      if {$x >= $west && $inner_west eq ""} {
+        set inner_west $x
+      }
+      if {$x <= $east} {
+        set inner_east $x
+      }
+    }
+    if {$inner_west eq "" || $inner_west - $west > $width} {
+      lappend misses "[$inst getName] west edge [expr {$west / double($dbu)}]: grid line at [expr {$inner_west eq "" ? "none" : $inner_west / double($dbu)}]"
+    }
+    if {$inner_east eq "" || $east - $inner_east > $width} {
+      lappend misses "[$inst getName] east edge [expr {$east / double($dbu)}]: grid line at [expr {$inner_east eq "" ? "none" : $inner_east / double($dbu)}]"
+    }
+  }
+  return $misses
+}
+
+proc level_route_check {} {
+  global route_edge_strip_width
+  set misses [route_edge_strip_misses $route_edge_strip_width]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set lines [$grid getGridX]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts "routing: global routing grid columns from [expr {[lindex $lines 0] / double($dbu)}] um, first step [expr {([lindex $lines 1] - [lindex $lines 0]) / double($dbu)}] um"
+  if {$misses ne ""} {
+    stage_error "routing: [llength $misses] block edges whose grid cell reaches past the M7 keep-out, for example [lindex $misses 0]"
+  }
+  puts "routing: every block edge's grid cell lies within its M7 keep-out"
+}

@@ -100,8 +100,14 @@ set strip_via_rows 6
 set m6_max_width 0.64
 set v7_m7_enclosure 0.011
 set m8_strap_width 1.6
+# M9 straps every 5.4 um a net, VDD and VSS 2.7 um apart, at the width of the
+# M8 straps and 1.1 um apart (the kit's spacing for wide M9 is 1.0 um). At
+# 10.8 um the routed top of run top_route_13 dropped 2.02% on VDD and 2.32%
+# on VSS against the top's 2%, in the channel east of u_slice1; M9 is the
+# grid's most resistive layer in sign-off's extraction, and every bump feeds
+# the M9 straps under its pad, which now hold twice as many of each net.
 set m9_strap_width 1.6
-set m9_strap_pitch 10.8
+set m9_strap_pitch 5.4
 # M7 straps over the slices, VDD and VSS in turn every half pitch
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
@@ -230,8 +236,13 @@ set layer_adjustment 0.25
 # Global routing's own settings are in flow/fbc_top/routing.tcl.
 # Repair after global routing aims past the limits, as in the slice, whose
 # extracted wires read setup 27 ps worse than global routing (run slice_route_1).
+# Slew aims 40% below the limit: with 20% the extracted top of run
+# top_route_13 had 43 pins over the slew limit at SS, worst 454.6 ps against
+# 320 ps on the lookup responses from the slices, long wires that global
+# routing's estimate had kept under 256 ps, and only their drivers' Vt could
+# be changed after the route.
 set route_setup_margin 30
-set route_slew_margin 20
+set route_slew_margin 40
 # The detailed route stops after pass 14, counting from 0, at the top's
 # pinned 14 threads: the router runs passes 0 to route_iterations, so that
 # 15 ran pass 15 as well (run top_route_12). Below 100 violations the router

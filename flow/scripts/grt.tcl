@@ -19,6 +19,12 @@ source $flow_dir/scripts/grt_layers.tcl
 global_routing_layers
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $repair_padding -right $repair_padding
+# A level may add routing obstructions of its own before the first global
+# route (level_route_obstructions in flow/LEVEL/routing.tcl), and check them
+# against the global routing grid once it stands (level_route_check).
+if {[info procs level_route_obstructions] ne ""} {
+  level_route_obstructions
+}
 
 # Global route
 # A level may pass options of its own to every global route of the stage
@@ -28,6 +34,9 @@ if {![info exists global_route_options]} {
 }
 pin_access
 global_route {*}$global_route_options -congestion_iterations 30 -congestion_report_file $out_dir/reports/grt_congestion.rpt -verbose
+if {[info procs level_route_check] ne ""} {
+  level_route_check
+}
 estimate_parasitics -global_routing
 
 # Repair
