@@ -51,10 +51,11 @@ sram-views: $(SRAM_VIEWS)
 # Slice views for the top
 # The top is built on the routed slice's views, one timing model a corner.
 # SLICE_VIEW_SET=cts builds it on the views of the slice's clock tree stage,
-# so that it need not wait for the slice's route; the top's clock tree is
-# then balanced to a latency that the routed slice does not have, and the
-# routed top of run top_route_13, built so, missed hold at FF on the
-# slices' link inputs on the routed views. SLICE_VIEW_SET=place takes the
+# so that it need not wait for the slice's route; the top's clock tree and
+# hold repair then see a slice that the routed one is not: at FF the clock
+# tree stage's views of commit 2d5f3b0 give clock-to-output 16 ps later than
+# the routed views on average and up to 63 ps, and hold arcs from 21 ps
+# shorter to 15 ps longer (388 arcs). SLICE_VIEW_SET=place takes the
 # estimate from the slice's placement (CI). The ECO and final stages, the GDS
 # and sign-off always take the routed views.
 SLICE_VIEW_SET ?= route
