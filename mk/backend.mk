@@ -47,7 +47,8 @@ build/$(1)/6_grt.odb: build/$(1)/stamps/grt
 	$$(call run,$(1),grt,$(GRT_TIMEOUT),$(OPENROAD) -no_init -exit flow/scripts/grt.tcl)
 
 build/$(1)/stamps/route: build/$(1)/6_grt.odb $(2) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl flow/scripts/route.tcl $$(wildcard flow/$(1)/route_steps.tcl),THREADS=$(ROUTE_THREADS_$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(COMMON) flow/$(1)/settings.tcl flow/scripts/route.tcl $$(wildcard flow/$(1)/route_steps.tcl) \
+	  $$(wildcard flow/$(1)/routing.tcl),THREADS=$(ROUTE_THREADS_$(1)))
 build/$(1)/6_route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),route,$(ROUTE_TIMEOUT),$(OPENROAD) -no_init -exit $$(firstword $$(wildcard flow/$(1)/route_steps.tcl) flow/scripts/route.tcl),$(ROUTE_THREADS_$(1)))
 

@@ -96,27 +96,13 @@ set route_tiles_threshold 100
 # obstruction (the pad reaches 0.027 um past the cut's centre, and M6
 # spacing is 0.032 um). The obstructions are taken out again once the route
 # has ended, before the database is written.
+# The obstructions are drawn by block_edge_obstructions (routing.tcl).
 set route_edge_via_inside 1.0
 set route_edge_via_outside 0.08
 
 proc route_edge_via_keepouts {} {
   global route_edge_via_inside route_edge_via_outside
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set layer [[ord::get_db_tech] findLayer V6]
-  set inside [expr {round($route_edge_via_inside * $dbu)}]
-  set outside [expr {round($route_edge_via_outside * $dbu)}]
-  set obstructions {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set y1 [$box yMin]
-    set y2 [$box yMax]
-    foreach {x1 x2} [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}] \
-                        [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]] {
-      lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-    }
-  }
+  set obstructions [block_edge_obstructions V6 $route_edge_via_inside $route_edge_via_outside]
   puts "route steps: [llength $obstructions] V6 keep-outs at the blocks' east and west edges"
   return $obstructions
 }
@@ -173,4 +159,5 @@ proc route_step {pass step} {
   return $count
 }
 
+source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] .. scripts route.tcl]

@@ -59,21 +59,33 @@ set route_setup_options {-skip_buffer_removal}
 # the ECO stage's routes too.
 set route_edge_strip_width 1.62
 
-proc level_route_obstructions {} {
-  global route_edge_strip_width
+# Obstructions on one layer along each block's east and west edges, over the
+# block's whole height, from outside (um) outside its outline to inside (um)
+# inside it. Returns the obstructions.
+proc block_edge_obstructions {layer_name inside outside} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set layer [[ord::get_db_tech] findLayer M7]
-  set width [expr {round($route_edge_strip_width * $dbu)}]
-  set count 0
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set inside [expr {round($inside * $dbu)}]
+  set outside [expr {round($outside * $dbu)}]
+  set obstructions {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
-    odb::dbObstruction_create $block $layer [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
-    incr count 2
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    foreach {x1 x2} [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}] \
+                        [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]] {
+      lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
   }
-  puts "routing: $count M7 keep-outs of $route_edge_strip_width um inside the blocks' east and west edges"
+  return $obstructions
+}
+
+proc level_route_obstructions {} {
+  global route_edge_strip_width
+  set obstructions [block_edge_obstructions M7 $route_edge_strip_width 0]
+  puts "routing: [llength $obstructions] M7 keep-outs of $route_edge_strip_width um inside the blocks' east and west edges"
 }
 
 # Each block edge against the global routing grid: the grid line at or
