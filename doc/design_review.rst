@@ -464,8 +464,19 @@ and medium where a margin or a rate is lost.
        pass 3 (``top_route_14``), the passes that keep to the guides put 53
        to 88 cuts inside the keep-outs and left the M6 shorts as they were, so
        the guides turn at the edges; the passes off the guides were not
-       reached. The top's ECO rounds, whose route would start below
-       100 violations, are held back.
+       reached. The global route now takes M7 obstructions of 1.62 um
+       inside each slice's east and west edges (flow/fbc_top/routing.tcl),
+       which cover the slice's side of every grid cell on an edge (the grid
+       is 0.57 um; the stage checks it, and the check lists 10 of the 16
+       edges with a 0.3 um strip), so that every M7 track in such a cell
+       that can turn onto M6 lies in the channel. On the top of
+       ``top_route_15`` the route left 26,420, 3,769, 2,212 and 127
+       violations after its first four passes, 6 after pass 14 and 5 after
+       pass 22, in 1 h 56 min at 14 threads: V6 cut spacing markers
+       against the route's own V6 keep-outs 0.08 um outside the edges,
+       which are removed before the layout is written. Sign-off's routing
+       and LVS checks pass on that layout. The top's ECO rounds are held
+       back.
      - Global routing trials and the initial detailed pass of run
        ``top_grt_7``; the two-pass routes of ``top_route_7`` (25,585
        violations after the initial pass, 4,515 after the second) and
@@ -473,8 +484,8 @@ and medium where a margin or a rate is lost.
        census runs/top_band_census.rst and the scan order trials of run
        ``top_scan_8`` (initial pass at eight threads); the whole schedule of
        run ``top_grid_9`` and the column merges of run ``top_lookup_9``
-       (scratch runs); the routes of ``top_route_10`` to ``top_route_14``;
-       open in signoff/pending (``fbc_top:routing``)
+       (scratch runs); the routes of ``top_route_10`` to ``top_route_15``
+       and the sign-off run of ``top_route_15``
    * - R27
      - The top's M5 straps joined the 1.6 um M8 straps through via arrays as
        tall as the strap, which left M6 pads 1.536 um tall against the
@@ -605,7 +616,11 @@ and medium where a margin or a rate is lost.
        top reached its detailed route 39 minutes after its synthesis
        began, its stepped route took 2 h 6 min, and both levels had their
        GDS 3 h 13 min after the slice's synthesis began; the slice's whole
-       sign-off run took 1 h 15 min beside the top's stages.
+       sign-off run took 1 h 15 min beside the top's stages. On the flow
+       of commit 1ae79a2 (runs ``slice_route_9`` and ``top_route_15``),
+       built on the routed slice's views, the top's global route stage
+       took 1 h 4 min, 45 minutes of it in the slew repair, and its
+       stages from synthesis to GDS 3 h 32 min.
      - Stage times of runs ``slice_route_6`` and ``top_route_8``
        (runs/slice_route_6.rst, runs/top_route_8.rst)
    * - R31
@@ -632,13 +647,20 @@ and medium where a margin or a rate is lost.
        violations and the second 2,862, against 28,390 and 4,972 in
        ``top_route_8``, and the whole schedule 15. On the routed top of
        ``top_route_13``, with the engines' larger rings in the band,
-       sign-off's ir check finds 2.02% on VDD and 2.32% on VSS against
-       2%, in the channel east of ``u_slice1`` (open, ``fbc_top:ir``).
+       sign-off's ir check found 2.02% on VDD and 2.32% on VSS against
+       2%, in the channel east of ``u_slice1``. The M9 straps now stand
+       every 5.4 um a net in place of 10.8 um, so that each bump's pad
+       feeds three straps of its net, and on the routed top of
+       ``top_route_15`` the check passes with 1.39% on both nets, still in
+       that channel (9.76 mV at (255.69, 90.99) um); the band reads 1.14%
+       and the south strip 0.58% on VDD and 0.83% on VSS
+       (scripts/ir_regions.py).
      - Run ``top_grid_9`` (scripts/grid_m4_tracks.tcl, the drop estimate
        with ``signoff run --only ir`` and scripts/ir_regions.py, and the
        router's whole schedule on the new grid); the grid stage's own
        checks (reports/grid_pads.txt, reports/grid_alignment.txt and the
-       strip straps' vias)
+       strip straps' vias); sign-off's ir check on ``top_route_13`` and
+       ``top_route_15``
    * - R32
      - In the shift mode at SS, scan_en reaches the SE pin of a clock gate in
        ``u_slice7`` 1,208.5 ps after the 10 ns shift period allows, in the
@@ -651,6 +673,8 @@ and medium where a margin or a rate is lost.
      - Open. The scan_en nets want a tree, built like the clock gates'
        enable or as a high-fanout net with a fanout bound, at both levels,
        and a budget at the slice's scan_en port that the top's tree meets.
-     - Flat timing of ``top_route_13`` (``make handoff-flat-timing``,
+       On the routed levels of ``top_route_15`` and ``slice_route_9`` the
+       flat shift setup at SS is -890.7 ps.
+     - Flat timing of ``top_route_13`` and ``top_route_15`` (``make handoff-flat-timing``,
        shift_SS/setup_crossing.rpt); open in signoff/pending
        (``flat_timing``)

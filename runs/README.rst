@@ -104,6 +104,15 @@ top_route_13       top    2d5f3b0 (27) detailed     --       --         --      
 top_route_13       top    2d5f3b0 (27) final        -74.3    -147       -26.9    0         40    71,947 cells without fill
 top_route_14       top    2d5f3b0 (28) detailed     --       --         --       0         2,689 after pass 2; stopped in pass
                                        route                                                      3 by the session's end
+slice_route_9      slice  2d5f3b0 (29) final        +6.7     0.0        +4.6     0         0     7,198 um2 cells, 58.32%; SIGNOFF
+                                                                                                  PASS; views as committed
+top_route_15       top    2d5f3b0 (29) placement    -4.9     -14        +13.8    --        --    9,379 um2 cells, 76.81%
+top_route_15       top    2d5f3b0 (29) clock tree   -293.7   -49,052    +10.0    --        --    70,967 cells without fill
+top_route_15       top    2d5f3b0 (29) global route +2.3     0.0        +10.3    0         --    73,040 cells without fill; hold
+                                                                                                  at SS
+top_route_15       top    2d5f3b0 (29) detailed     --       --         --       0         5     after 23 passes, V6 cuts at the
+                                       route                                                      route's own keep-outs
+top_route_15       top    2d5f3b0 (29) final        -37.8    -560       -33.0    0         5     73,040 cells without fill
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -234,6 +243,13 @@ SS and hold at FF, extracted, after the ECO stage's Vt swaps.
 
 (28) The top's detailed route of (27) on its global route, with the V6
 keep-outs of commit 8d234ce (runs/top_route_14.rst).
+
+(29) The flow of commit 1ae79a2 from an empty build folder on a new
+machine: the top on the routed slice's views, with M9 straps every 5.4 um,
+repair after global routing 40% below the slew limit and M7 keep-outs at
+the slices' east and west edges from the first global route on
+(runs/slice_route_9.rst, runs/top_route_15.rst). The top's final row gives
+setup at SS and hold at FF, extracted, after the ECO stage's Vt swaps.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -372,3 +388,10 @@ Records
 * top_route_14.rst: the top's route with V6 keep-outs at the slices'
   edges, stopped in pass 3, with the cuts the guide-following passes put
   inside the keep-outs.
+* slice_route_9.rst: the slice of commit 2d5f3b0 built again from an empty
+  folder, as in ``slice_route_8``, its whole sign-off run, and its clock
+  tree stage's timing models against its routed ones.
+* top_route_15.rst: the top of commit 2d5f3b0 on the routed slice's views,
+  with the denser M9 grid, the deeper slew repair and the M7 keep-outs at
+  the slices' edges: 5 route violations, its ECO and final stages, GDS,
+  sign-off run, flat timing and port skew.
