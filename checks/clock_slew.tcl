@@ -16,6 +16,15 @@ if {[info exists ::env(MODES)]} {
 }
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# A mode's constraints, or those that SDC names in place of every mode's
+# (a self-test's input)
+proc mode_sdc {level mode} {
+  if {[info exists ::env(SDC)]} {
+    return $::env(SDC)
+  }
+  return constraints/$level/$mode.sdc
+}
+
 # One mode at one corner
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
@@ -51,7 +60,7 @@ if {[info exists ::env(MODE)]} {
   read_db $database
   set_cmd_units -time ps
 
-  read_sdc constraints/$level/$mode.sdc
+  read_sdc [mode_sdc $level $mode]
   if {[info exists ::env(EXTRA_SDC)]} {
     read_sdc $::env(EXTRA_SDC)
     record note "also read $::env(EXTRA_SDC)"
@@ -109,16 +118,20 @@ if {[info exists ::env(MODE)]} {
   }
 
   # Clock network
-  # The timer marks the pins that the clocks reach. The drivers of their nets
-  # (tree buffers, gates and muxes) are added, since their outputs can be the
-  # slowest edges of all.
+  # Every pin that a clock reaches: the clocks' source ports, the tree's
+  # buffer inputs and outputs, the clock gates' pins on the clock side and
+  # the clock pins of registers and memories. The timer's clock network
+  # gives each of them its clocks; a pin outside it has none. (A pin's
+  # is_clock property marks only the pins that the Liberty calls clock pins,
+  # and so leaves out the inputs of the tree's buffers.)
   set pins {}
-  set loads [get_pins -hierarchical -filter "is_clock==1" *]
-  foreach pin $loads {
-    dict set pins [get_full_name $pin] $pin
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set pins [get_full_name $source] $source
+    }
   }
-  if {$loads ne ""} {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $loads] -filter "direction==output"] {
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin clocks] ne ""} {
       dict set pins [get_full_name $pin] $pin
     }
   }
@@ -131,7 +144,6 @@ if {[info exists ::env(MODE)]} {
   set over 0
   set unlimited 0
   set flat 0
-  set orphans 0
   dict for {name pin} $pins {
     set slew -1
     foreach vertex [$pin vertices] {
@@ -153,11 +165,7 @@ if {[info exists ::env(MODE)]} {
       set worst_pin $name
     }
     set limit ""
-    set clocks [get_property $pin clocks]
-    if {$clocks eq ""} {
-      incr orphans
-    }
-    foreach clock $clocks {
+    foreach clock [get_property $pin clocks] {
       set clock_name [get_name $clock]
       if {![dict exists $limits $clock_name]} {
         set limit ""
@@ -182,9 +190,6 @@ if {[info exists ::env(MODE)]} {
   if {$flat > 0} {
     record error "$flat clock pins show no slew at $corner"
   }
-  if {$orphans > 0} {
-    record error "$orphans clock network pins carry no clock, so no limit applies to them"
-  }
   record result pins [dict size $pins] worst [format %.1f $worst] pin $worst_pin over $over unlimited $unlimited
   record end
   close $part
@@ -201,7 +206,7 @@ set notes {}
 set over_lines {}
 detail [format "%-6s %-6s %7s %9s %-10s %6s  %s" Mode Corner Pins "Worst ps" "Limit ps" Over "Worst pin"]
 foreach mode $modes {
-  require_file constraints/$level/$mode.sdc "$mode constraints"
+  require_file [mode_sdc $level $mode] "$mode constraints"
   foreach corner $corners {
     set part_file [file rootname $result_file]_${mode}_$corner.txt
     file delete -force $part_file

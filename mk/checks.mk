@@ -98,7 +98,7 @@ test-checks: $(TEST_SLICE_ODB) $(TEST_TOP_ODB)
 	$(call expect_pass,channel_width,fbc_top,$(call test_run,$(TEST_TOP),,channel_width))
 	$(call expect_fail,channel_width,fbc_top,widest plain channel 17.664 um (u_slice0 to u_slice1)$(comma) 1 of 6 over,$(call test_run,$(TEST_CHECKS)/slice_shift.odb,,channel_width))
 
-	$(call expect_fail,clock_slew,fbc_slice,no limit set: the SDC sets no clock-path slew limit (func: clk),$(call test_run,$(TEST_SLICE),MODES=func CORNERS=TT,clock_slew))
+	$(call expect_fail,clock_slew,fbc_slice,no limit set: the SDC sets no clock-path slew limit (func: clk),$(call test_run,$(TEST_SLICE),MODES=func CORNERS=TT SDC=$(CASES)/clock_slew_no_limit.sdc,clock_slew))
 	$(call expect_fail,clock_slew,fbc_slice,func TT: [0-9]* pins over the limit,$(call test_run,$(TEST_SLICE),MODES=func CORNERS=TT EXTRA_SDC=$(CASES)/clock_slew_tight.sdc,clock_slew))
 	$(call expect_pass,clock_slew,fbc_slice,$(call test_run,$(TEST_SLICE),MODES=func CORNERS=TT EXTRA_SDC=$(CASES)/clock_slew_loose.sdc,clock_slew))
 

@@ -480,11 +480,11 @@ proc block_edge_keepouts {edge_violations} {
 # swap repeats while the pin is over its limit and a faster flavour is left.
 # Returns a line for each swap, and a line for each pin still over.
 #
-# The timer's check holds each pin to the data limit alone: on the routed
-# slice of run slice_route_7 it gave delaybuf_7_clk/Y, a clock tree buffer
-# with a 78.1 ps edge at SS, the 320 ps limit. The clock network's pins
-# (those the clocks reach, and the drivers of their nets) are therefore held
-# to the constraints' clock-path limit here.
+# The timer's check holds each pin of a propagated clock's network to the
+# data limit alone (320 ps), not to the constraints' clock-path limit. Every
+# pin that a clock reaches (the timer gives it its clocks: tree buffers'
+# inputs and outputs, clock gates, the clock pins of registers and memories)
+# is therefore held to the clock-path limit here.
 proc clock_path_slew_limit {} {
   global constraints_dir level
   set sdc $constraints_dir/$level/func.sdc
@@ -508,13 +508,8 @@ proc slew_violators {} {
     }
   }
   set limit [clock_path_slew_limit]
-  set loads [get_pins -hierarchical -filter "is_clock==1" *]
-  set network $loads
-  if {$loads ne ""} {
-    lappend network {*}[get_pins -quiet -of_objects [get_nets -of_objects $loads] -filter "direction==output"]
-  }
-  foreach pin $network {
-    if {[get_property $pin slew_max] > $limit} {
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin clocks] ne "" && [get_property $pin slew_max] > $limit} {
       dict set pins [get_full_name $pin] 1
     }
   }
