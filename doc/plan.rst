@@ -421,8 +421,23 @@ the registers behind one gate, or one leaf buffer of the free registers, lie
 within 20 ps. After the tree is built, each group is therefore delayed by a
 chain of BUFx2 cells ahead of its clock gate or leaf buffer until its mean
 arrival is within about 30 ps of the latest group of its clock. In the slice
-this takes 209 buffers and brings 141 groups to 464 to 494 ps at SS
-(build/fbc_slice/reports/cts_balance.txt).
+this takes 294 buffers and brings 210 groups to 499.5 to 530.9 ps at SS
+(run ``slice_route_10``, build/fbc_slice/reports/cts_balance.txt).
+
+The tree builder sizes its tree to the Liberty's slew limit of 320 ps, not
+to the constraints' clock-path limit of 75 ps, and leaves the upper levels
+of a large gated tree unbuffered: the root buffer of each drove its 16
+level-4 buffers directly, and the routed slice of ``slice_route_9`` had 62
+clock pins over 75 ps at SS, up to 93.8 ps. Before the balance, the slice
+therefore splits each clock net with a pin over 66 ps at SS on estimated
+wires. The net's loads are halved across the longer side of their box, and
+a half with a load more than 8 um from the driver, or behind a driver whose
+own output is over, moves behind a new buffer of the tree's sizes at the
+half's centre (flow/fbc_slice/settings.tcl, flow/scripts/clock_balance.tcl).
+In ``slice_route_10`` this took 35 buffers in two passes: on the clk port's
+net, the roots of five gated trees, the net of the delay buffer ahead of
+two SRAMs' clocks, ten leaf nets, and one net of the first pass's. The top
+does not split its clock nets.
 
 The top's clock is balanced the same way. The slices are clocked by a tree
 of their own from the ``clk`` pin, a BUFx12f at least every 70 um, set so

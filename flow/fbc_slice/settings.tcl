@@ -75,6 +75,15 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # pins at up to 79.7 ps (run slice_route_1).
 set cts_cluster_size 12
 set cts_cluster_diameter 20
+# The tree builder buffers to the Liberty's slew limit: the inputs of the
+# large gated trees' level-4 buffers came to 93.8 ps at SS routed and
+# extracted, against the constraints' clock-path limit of 75 ps (run
+# slice_route_9). Clock nets with a load pin over 66 ps at SS on estimated
+# wires are split behind new buffers where a load lies more than 8 um from
+# the driver.
+set clock_split_target 66
+set clock_split_reach 8
+set clock_split_passes 4
 # Hold keeps 15 ps at repair: the routed slice kept 0.1 ps of a 10 ps margin
 # at FF (run slice_route_1), and flat timing reads a block up to 6 ps worse.
 # A margin of 20 ps took 3,497 hold buffers at the clock tree, against 2,492.

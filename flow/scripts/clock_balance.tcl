@@ -139,15 +139,23 @@ proc clock_delay_chain {head count master_name} {
   $head disconnect
   for {set k 0} {$k < $count} {incr k} {
     set index [incr ::clock_delay_index]
-    set buffer [odb::dbInst_create $block $master ${base}_$index]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${base}_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [clock_net_buffer $net [list [$box xMin] [$box yMin]] $master ${base}_$index ${base}_net_$index]
   }
   $head connect $net
+}
+
+# A buffer of the master at the point, driven from net; returns its output
+# net, a clock net.
+proc clock_net_buffer {net point master inst_name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # Insertion delay of a hardened block at the slow corner in ps, from its
@@ -497,16 +505,8 @@ proc clock_pin_center {iterm} {
 
 # A buffer at the point, driven from net; returns its output net.
 proc block_tree_buffer {net point master} {
-  set block [ord::get_db_block]
   set index [incr ::block_tree_index]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] block_clock_$index]
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block block_clock_net_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  return $output
+  clock_net_buffer $net $point [[ord::get_db] findMaster $master] block_clock_$index block_clock_net_$index
 }
 
 # Buffers on the straight line between two points, none further apart than
@@ -699,5 +699,146 @@ proc gather_port_registers {tolerance reach} {
     set worst [expr {max($worst, abs($arrival - $mean))}]
   }
   lappend lines [format "%d moved, now at most %.1f ps from the mean" $moved $worst]
+  return $lines
+}
+
+# Clock nets over the clock-path slew limit
+# The tree builder buffers its tree to the Liberty's slew limit, not to the
+# constraints' clock-path limit: on the placed slice, the root buffer of each
+# large gated tree drove its 16 level-4 buffers through unbuffered upper
+# levels, at up to 89.5 ps on their inputs at SS, and the clk port drove the
+# root buffer 81 um away at 97.2 ps (estimated wires). A net of the clock
+# network with a pin over the target at the session's slow corner has its
+# loads cut in two halves across the longer side of their box. A half with a
+# load beyond the reach of the driver moves behind a new buffer, and so does
+# every half where the driver's own output is over. The buffer stands at the
+# centre of the half's box, or halfway to a lone load, and is of the
+# driver's master where that is one of the tree's buffers, else of the root
+# buffer's. Passes repeat on wires estimated afresh until no pin is over the
+# target. Returns a line for each new buffer and for each net still over.
+
+# Nets of the clock network with a pin over the target: net name, worst slew
+# and whether the driver's own output is over
+proc clock_pin_nets_over {target} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin clocks] eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set output [expr {[get_property $pin direction] eq "output"}]
+    if {[dict exists $nets $net]} {
+      lassign [dict get $nets $net] worst driver_over
+      dict set nets $net [list [expr {max($worst, $slew)}] [expr {$driver_over || $output}]]
+    } else {
+      dict set nets $net [list $slew $output]
+    }
+  }
+  return $nets
+}
+
+proc clock_net_driver_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [list $driver [clock_pin_center $driver]]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list "" [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return ""
+}
+
+proc split_slow_clock_nets {target reach passes tree_masters root_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set over [clock_pin_nets_over $target]
+    if {[dict size $over] == 0} {
+      break
+    }
+    set added 0
+    dict for {name found} $over {
+      lassign $found slew driver_over
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      set found [expr {$net eq "NULL" ? "" : [clock_net_driver_point $net]}]
+      if {$found eq ""} {
+        lappend lines [format "  pass %d: %s at %.1f ps: no net or driver found" $pass $name $slew]
+        continue
+      }
+      lassign $found driver from
+      lassign $from x0 y0
+      set master [[ord::get_db] findMaster $root_master]
+      if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $tree_masters} {
+        set master [[$driver getInst] getMaster]
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set halves [list $loads]
+      if {[llength $loads] > 1} {
+        set xs [lmap pin $loads {lindex [clock_pin_center $pin] 0}]
+        set ys [lmap pin $loads {lindex [clock_pin_center $pin] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+          expr {[lindex [clock_pin_center $a] $axis] - [lindex [clock_pin_center $b] $axis]}
+        }} $axis] $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+      }
+      set moved 0
+      foreach group $halves {
+        set far 0
+        foreach pin $group {
+          lassign [clock_pin_center $pin] x y
+          set far [expr {max($far, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+        }
+        if {$far <= $reach && !$driver_over} continue
+        set xs [lmap pin $group {lindex [clock_pin_center $pin] 0}]
+        set ys [lmap pin $group {lindex [clock_pin_center $pin] 1}]
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        if {[llength $group] == 1} {
+          set cx [expr {($cx + $x0) / 2}]
+          set cy [expr {($cy + $y0) / 2}]
+        }
+        foreach pin $group {
+          $pin disconnect
+        }
+        set index [incr ::clock_split_index]
+        set output [clock_net_buffer $net [list $cx $cy] $master clock_split_$index clock_split_net_$index]
+        foreach pin $group {
+          $pin connect $output
+        }
+        lappend lines [format "  pass %d: %s at %.1f ps: clock_split_%d (%s) at (%.1f, %.1f) takes %d of %d loads, %.1f um away at most" \
+          $pass $name $slew $index [$master getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+          [llength $group] [llength $loads] $far]
+        incr moved
+      }
+      if {$moved == 0} {
+        lappend lines [format "  pass %d: %s at %.1f ps: every load within %.1f um of the driver, whose output is within the target" \
+          $pass $name $slew $reach]
+      }
+      incr added $moved
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name found} [clock_pin_nets_over $target] {
+    lappend lines [format "  still over: %s at %.1f ps" $name [lindex $found 0]]
+  }
   return $lines
 }

@@ -17,16 +17,9 @@ proc structure_point {x y} {
 # A buffer at the point, driven from net; returns its output net.
 proc structure_buffer {net point} {
   global clock_structure_buffer
-  set block [ord::get_db_block]
   set index [incr ::clock_structure_index]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_structure_buffer] clock_trunk_$index]
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block clock_trunk_net_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  return $output
+  clock_net_buffer $net $point [[ord::get_db] findMaster $clock_structure_buffer] clock_trunk_$index \
+    clock_trunk_net_$index
 }
 
 # Buffers spread evenly on the straight line from one point to the next, none

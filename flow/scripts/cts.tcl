@@ -88,6 +88,15 @@ if {[info exists block_tree_buffer]} {
   close $handle
 }
 
+# Clock nets with a load pin over the level's target at the slow corner are
+# split behind new buffers, before the groups are balanced.
+if {[info exists clock_split_target]} {
+  set handle [open $out_dir/reports/cts_split.txt w]
+  puts $handle [join [split_slow_clock_nets $clock_split_target $clock_split_reach $clock_split_passes \
+    $cts_buffers $cts_root_buffer] "\n"]
+  close $handle
+}
+
 # Gated and free groups of registers are brought to one arrival, and a
 # divided clock's registers to the fast clock's.
 # A level that names no passes or options balances in four passes, with
