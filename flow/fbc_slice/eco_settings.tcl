@@ -29,3 +29,13 @@ set eco_rounds 0
 set eco_port_register_late 40
 set eco_clock_pin_slew 65
 set eco_clock_sink_buffer BUFx4_ASAP7_75t_R
+
+# Hold by clock Vt swaps
+# The routed slice of run slice_route_10 missed hold by 1.0 ps at FF on one
+# scan hop, slice_number[1]_reg to u_link_rx.g_level[4].g_node[12].
+# value[20]_reg/SI, whose capture clock stands 47 ps after the launch clock;
+# the path held +18.7 ps or more after global routing. The rounds being held
+# back, the capture register's leaf buffer moves one flavour faster: in a
+# scratch session on that database, clkbuf_leaf_1__14265_ to LVT took the hop
+# to +5.4 ps at FF, with SS setup unchanged (+2.5 ps).
+set eco_hold_clock_swap_passes 2

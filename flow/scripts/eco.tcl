@@ -646,6 +646,94 @@ proc swap_setup_paths {corner} {
   return $lines
 }
 
+# Hold misses on the routed database are mended by Vt swaps on the capture
+# side's clock, where the level sets eco_hold_clock_swap_passes: each pass
+# takes the worst path to each endpoint below the hold margin at any corner
+# of the session, and moves the buffer that drives the capture register's
+# clock pin one flavour faster, so that its registers are clocked earlier.
+# A swap stays only if every corner's worst setup slack stays at the setup
+# margin or above (or, where it was below, does not fall) and the worst hold
+# slack of the session rises; else the buffer takes its old flavour again.
+# As with the other swaps, every wire stays as routed.
+proc session_worst {corners kind} {
+  set worst ""
+  foreach corner $corners {
+    set slack [worst_slack -$kind -scene $corner]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_hold_capture_clocks {corners} {
+  global eco_setup_margin eco_hold_margin eco_hold_clock_swap_passes
+  set lines {}
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $eco_hold_clock_swap_passes} {incr pass} {
+    set hold [session_worst $corners min]
+    if {$hold >= $eco_hold_margin} break
+    set drivers [dict create]
+    foreach corner $corners {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+        set endpoint [lindex [[$path_end path] pins] 0]
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock==1"] {
+          foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $endpoint]
+          }
+        }
+      }
+    }
+    set swapped 0
+    dict for {name endpoint} $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set old [[$inst getMaster] getName]
+      if {![string match BUF* $old]} {
+        lappend lines "  $name drives the clock of $endpoint and is no buffer: kept"
+        continue
+      }
+      set new [faster_flavour $old]
+      if {$new eq ""} {
+        lappend lines "  $name: no faster flavour of $old"
+        continue
+      }
+      set setup_before {}
+      foreach corner $corners {
+        lappend setup_before [worst_slack -max -scene $corner]
+      }
+      set hold_before [session_worst $corners min]
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      set kept 1
+      foreach corner $corners before $setup_before {
+        set after [worst_slack -max -scene $corner]
+        if {$after < $eco_setup_margin && $after < $before} {
+          set kept 0
+        }
+      }
+      set hold_after [session_worst $corners min]
+      if {$hold_after <= $hold_before} {
+        set kept 0
+      }
+      if {$kept} {
+        lappend lines [format "  %s: %s to %s (clock of %s; worst hold %.1f to %.1f ps)" \
+          $name $old $new $endpoint $hold_before $hold_after]
+        incr swapped
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        lappend lines "  $name: $old to $new undone (setup or hold worse)"
+      }
+    }
+    if {!$swapped} break
+  }
+  lappend lines [format "  hold after the clock swaps: worst slack %.1f ps" [session_worst $corners min]]
+  return $lines
+}
+
 # One round of repair, placement and routing
 # The cells and nets are recorded first. Cells that the repair left alone
 # are LOCKED while the new and resized cells are legalized around them, and
@@ -873,7 +961,10 @@ switch -- $session {
     if {[info exists eco_setup_swap_passes] && "SS" in $corners} {
       lappend lines {*}[swap_setup_paths SS]
     }
-    if {[lsearch -glob $lines "*: * to *"] >= 0 || [lsearch -regexp $lines {, [1-9][0-9]* cells one flavour faster$}] >= 0} {
+    if {[info exists eco_hold_clock_swap_passes]} {
+      lappend lines {*}[swap_hold_capture_clocks $corners]
+    }
+    if {[lsearch -regexp $lines {: \S+ to \S+ \((pin|clock of) }] >= 0 || [lsearch -regexp $lines {, [1-9][0-9]* cells one flavour faster$}] >= 0} {
       write_checkpoint $::env(ECO_OUT)
     }
     write_lines $::env(ECO_RESULT) $lines
