@@ -567,11 +567,15 @@ and medium where a margin or a rate is lost.
        judges them. The stage now mends a pin over its slew limit by
        swapping its net's driver to the next faster Vt flavour, which keeps
        every wire: one flop, RVT to LVT, cleared the slice's three pins. The
-       swap also holds each clock network pin to the constraints'
-       clock-path limit, which the timer's own check leaves at the data
-       limit: the slice's tree buffer ``delaybuf_7_clk`` went to LVT, and
-       its edge from 78.1 to under 75 ps at SS. The slice so built ends
-       SIGNOFF PASS. A top round puts a routing obstruction outside a
+       swap also holds every pin of the clock network (each pin to which
+       the timer gives a clock, tree buffer inputs included) to the
+       constraints' clock-path limit, which the timer's own check leaves
+       at the data limit: on the slice of ``slice_route_10`` it moved three
+       clock buffers to LVT. A hold miss is mended by moving the buffer
+       that drives the capture register's clock pin one flavour faster,
+       kept only where no corner's setup falls below its margin: there one
+       leaf buffer took a scan hop from -1.0 to +5.4 ps at FF, with SS
+       setup unchanged at +2.5 ps. The slice so built ends SIGNOFF PASS. A top round puts a routing obstruction outside a
        slice's edge at each route violation there before routing its nets
        again (R26). The top's rounds are held back too, since their route
        would start below the 100 violations at which the router's guides
@@ -581,7 +585,8 @@ and medium where a margin or a rate is lost.
        (runs/slice_route_5.rst, runs/slice_route_6.rst); the round through
        make and the slice's sign-off run on it (runs/slice_eco_2.rst); the
        stopped round, the Vt swaps and the sign-off run of run
-       ``slice_route_7`` (runs/slice_route_7.rst)
+       ``slice_route_7`` (runs/slice_route_7.rst); the clock swaps and the
+       sign-off run of ``slice_route_10`` (runs/slice_route_10.rst)
    * - R30
      - One ``make signoff`` from an empty build folder takes longer than a
        working session: the top alone took about four hours to route

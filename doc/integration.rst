@@ -10,8 +10,8 @@ edge. The ports, registers and reset rules are in the interface
 specification. These notes give what the GPU must provide around the block,
 its physical and timing views, and how they are built.
 
-The slice of run ``slice_route_7`` (commit 2d5f3b0) is signed off; the top
-is not, and no top has yet been built on that slice. The figures below come
+The slice of run ``slice_route_10`` (commit 2d5f3b0) is signed off; the
+top is not, and no top has yet been built on that slice. The figures below come
 from the routed top of run ``top_route_7``, which was built on the routed
 slice of run ``slice_route_4``. That top still misses setup, hold, port-register skew,
 routing, DRC and LVS, as listed under What was run.

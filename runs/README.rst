@@ -113,6 +113,10 @@ top_route_15       top    2d5f3b0 (29) global route +2.3     0.0        +10.3   
 top_route_15       top    2d5f3b0 (29) detailed     --       --         --       0         5     after 23 passes, V6 cuts at the
                                        route                                                      route's own keep-outs
 top_route_15       top    2d5f3b0 (29) final        -37.8    -560       -33.0    0         5     73,040 cells without fill
+slice_route_10     slice  2d5f3b0 (30) clock tree   +1.1     0.0        +12.4    --        --    48,400 cells without fill
+slice_route_10     slice  2d5f3b0 (30) global route +14.8    0.0        +18.7    0         --    7,264 um2 cells, 58.69%
+slice_route_10     slice  2d5f3b0 (30) final        +2.5     0.0        +5.4     0         0     7,264 um2 cells, 58.69%; SIGNOFF
+                                                                                                  PASS; views as committed
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -250,6 +254,13 @@ repair after global routing 40% below the slew limit and M7 keep-outs at
 the slices' east and west edges from the first global route on
 (runs/slice_route_9.rst, runs/top_route_15.rst). The top's final row gives
 setup at SS and hold at FF, extracted, after the ECO stage's Vt swaps.
+
+(30) The flow of commit ae90eb7: clock nets over 66 ps at SS split behind
+new buffers before the balance, every clock network pin held to the
+clock-path limit by the ECO stage's swaps and the own check, and a hold
+miss mended by a faster flavour of the capture register's clock buffer
+(runs/slice_route_10.rst). The final row gives setup at SS and hold at FF,
+extracted, after the ECO stage's Vt swaps.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -395,3 +406,7 @@ Records
   with the denser M9 grid, the deeper slew repair and the M7 keep-outs at
   the slices' edges: 5 route violations, its ECO and final stages, GDS,
   sign-off run, flat timing and port skew.
+* slice_route_10.rst: the slice's clock network against the clock-path slew
+  limit, read in full on ``slice_route_9`` (62 pins over at SS) and on the
+  slice with its clock nets split (none over), the ECO stage's clock swap
+  for a 1.0 ps hold miss, its own checks and its whole sign-off run.

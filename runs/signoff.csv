@@ -11,18 +11,18 @@ fbc_slice,bench_raw_w_bytes_per_cycle,64
 fbc_slice,bench_stall_tile_bytes_per_cycle,64
 fbc_slice,bench_tile_bytes_per_cycle,64
 fbc_slice,bench_w_beats_after_stall,64
-fbc_slice,cell_area_um2,7140.79
+fbc_slice,cell_area_um2,7206.62
 fbc_slice,core_area_um2,17570.6
 fbc_slice,die_area_um2,18152.9
 fbc_slice,excepted_endpoints,0
 fbc_slice,exceptions,4
-fbc_slice,hold_slack_ns,0.004562
+fbc_slice,hold_slack_ns,0.005391
 fbc_slice,period_ns,0.943
-fbc_slice,power_mw,22.6581
-fbc_slice,setup_slack_ns,0.006745
+fbc_slice,power_mw,22.91
+fbc_slice,setup_slack_ns,0.002491
 fbc_slice,synth_cells,41222
 fbc_slice,timed_endpoints,40171
-fbc_slice,wire_length_um,397151
+fbc_slice,wire_length_um,399834
 fbc_top,bench_compression_ratio,2.301
 fbc_top,bench_flood_tile_bytes_per_cycle,64
 fbc_top,bench_lookup_cycles,5
