@@ -224,6 +224,21 @@ drc deck ran on 39 of the die's 192 windows. The mutant check noted the
 three survivors of ``slice_route_9`` (rtl/fbc_packer.v lines 181 and 299,
 rtl/fbc_quadtree.v line 648).
 
+Check self-tests
+----------------
+
+The three clock_slew cases of ``make test-checks`` ran by hand on a copy
+of this build's placed database (4_place.odb), with the commands that
+mk/checks.mk gives them::
+
+  no limit set   FAIL clock_slew fbc_slice: no limit set: the SDC sets no
+                 clock-path slew limit (func: clk); ...
+  1 ps limit     FAIL clock_slew fbc_slice: func TT: 9804 pins over the limit; ...
+  loose limit    PASS clock_slew fbc_slice: ...
+
+Each ends as the target expects. The whole ``make test-checks`` was not
+run: it needs the placed top, which is built on the routed slice's views.
+
 Not run
 -------
 
