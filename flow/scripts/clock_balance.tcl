@@ -649,25 +649,42 @@ proc clock_pin_gate {iterm} {
 proc gather_port_registers {tolerance reach} {
   estimate_parasitics -placement
   set pins [port_register_clock_pins]
+  # Port registers are judged against the mean of the registers of their own
+  # clocks: at the top the divided cfg_clk's port registers have a mean of
+  # their own.
   set arrivals [dict create]
-  set sum 0.0
+  set keys [dict create]
+  set sums [dict create]
+  set counts [dict create]
   dict for {iterm pin} $pins {
     set arrival [get_property $pin arrival_max_rise]
+    set key [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
     dict set arrivals $iterm $arrival
-    set sum [expr {$sum + $arrival}]
+    dict set keys $iterm $key
+    dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $arrival}]
+    dict incr counts $key
   }
-  set mean [expr {$sum / max(1, [dict size $pins])}]
-  set lines [list [format "%d port registers, mean arrival %.1f ps" [dict size $pins] $mean]]
+  set means [dict create]
+  set lines {}
+  dict for {key count} $counts {
+    dict set means $key [expr {[dict get $sums $key] / $count}]
+    lappend lines [format "%d port registers of %s, mean arrival %.1f ps" $count [join $key ,] [dict get $means $key]]
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set joined [dict create]
   set moved 0
   dict for {iterm arrival} $arrivals {
+    set key [dict get $keys $iterm]
+    set mean [dict get $means $key]
     if {abs($arrival - $mean) <= $tolerance} continue
     set gate [clock_pin_gate $iterm]
     set box [[$iterm getInst] getBBox]
     set best ""
     set best_distance [expr {$reach * $dbu}]
     dict for {peer peer_arrival} $arrivals {
+      # A register joins a leaf of its own clocks only: at the top, free
+      # registers of clk and of the divided cfg_clk share no gate either.
+      if {[dict get $keys $peer] ne $key} continue
       if {abs($peer_arrival - $mean) > $tolerance / 2.0} continue
       set net [$peer getNet]
       if {$net eq [$iterm getNet] || ([dict exists $joined $net] && [dict get $joined $net] >= 2)} continue
@@ -693,12 +710,15 @@ proc gather_port_registers {tolerance reach} {
       [[$best getInst] getName] [expr {$best_distance / double($dbu)}]]
   }
   estimate_parasitics -placement
-  set worst 0.0
+  set worst [dict create]
   dict for {iterm pin} $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set worst [expr {max($worst, abs($arrival - $mean))}]
+    set key [dict get $keys $iterm]
+    set away [expr {abs([get_property $pin arrival_max_rise] - [dict get $means $key])}]
+    dict set worst $key [expr {max($away, [dict exists $worst $key] ? [dict get $worst $key] : 0.0)}]
   }
-  lappend lines [format "%d moved, now at most %.1f ps from the mean" $moved $worst]
+  dict for {key away} $worst {
+    lappend lines [format "%d moved; %s now at most %.1f ps from its mean" $moved [join $key ,] $away]
+  }
   return $lines
 }
 
@@ -751,6 +771,26 @@ proc clock_net_driver_point {net} {
   return ""
 }
 
+# The database's net of a timer's net name. The database keeps the
+# backslashes before a bus index in a name that is not a bus, such as
+# clknet_leaf_9_u_tile1.g_entry\[2\].entry_clk, and the timer's name has
+# none, so a name is looked up as it is, with its backslashes removed, with
+# its brackets escaped, and last by a walk over the nets.
+proc clock_db_net {block name} {
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string map {\\ {}} [$net getName]] eq $name} {
+      return $net
+    }
+  }
+  return NULL
+}
+
 proc split_slow_clock_nets {target reach passes tree_masters root_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -764,10 +804,7 @@ proc split_slow_clock_nets {target reach passes tree_masters root_master} {
     set added 0
     dict for {name found} $over {
       lassign $found slew driver_over
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
+      set net [clock_db_net $block $name]
       set found [expr {$net eq "NULL" ? "" : [clock_net_driver_point $net]}]
       if {$found eq ""} {
         lappend lines [format "  pass %d: %s at %.1f ps: no net or driver found" $pass $name $slew]
