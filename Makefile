@@ -49,7 +49,12 @@ $(SRAM_VIEWS) &: scripts/sram_views.py $(foreach master,$(SRAM_MASTERS),$(FLOW_H
 sram-views: $(SRAM_VIEWS)
 
 # Slice views for the top
-# The top is built on the routed slice's views, one timing model a corner.
+# The top is built on the routed slice's views, one timing model a corner:
+# by default on the slice's hand-off, the routed views committed in
+# views/fbc_slice, so that the top need not wait for the slice's route. The
+# slice rebuilt from the same commit writes the same views, which sign-off's
+# rebuilt check and make check-handoff compare. SLICE_VIEW_SET=route takes
+# the views of the slice routed in this build folder.
 # SLICE_VIEW_SET=cts builds it on the views of the slice's clock tree stage,
 # so that it need not wait for the slice's route; the top's clock tree and
 # hold repair then see a slice that the routed one is not: at FF the clock
@@ -57,8 +62,8 @@ sram-views: $(SRAM_VIEWS)
 # the routed views on average and up to 63 ps, and hold arcs from 21 ps
 # shorter to 15 ps longer (388 arcs). SLICE_VIEW_SET=place takes the
 # estimate from the slice's placement (CI). The ECO and final stages, the GDS
-# and sign-off always take the routed views.
-SLICE_VIEW_SET ?= route
+# and sign-off always take the routed views of the build.
+SLICE_VIEW_SET ?= committed
 ROUTED_VIEWS_DIR := build/fbc_slice/views
 ROUTED_SLICE_VIEWS := $(ROUTED_VIEWS_DIR)/fbc_slice.lef $(foreach corner,SS TT FF,$(ROUTED_VIEWS_DIR)/fbc_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_SET),place)
@@ -70,8 +75,11 @@ SLICE_VIEWS := $(SLICE_VIEWS_DIR)/fbc_slice.lef $(foreach corner,SS TT FF,$(SLIC
 else ifeq ($(SLICE_VIEW_SET),route)
 SLICE_VIEWS_DIR := $(ROUTED_VIEWS_DIR)
 SLICE_VIEWS := $(ROUTED_SLICE_VIEWS)
+else ifeq ($(SLICE_VIEW_SET),committed)
+SLICE_VIEWS_DIR := views/fbc_slice
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/fbc_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS_DIR)/fbc_slice_$(corner).lib)
 else
-$(error SLICE_VIEW_SET is place, cts or route, not $(SLICE_VIEW_SET))
+$(error SLICE_VIEW_SET is place, cts, route or committed, not $(SLICE_VIEW_SET))
 endif
 export SLICE_VIEWS_DIR
 PLACE_VIEWS := build/fbc_slice/views_place/fbc_slice.lef build/fbc_slice/views_place/fbc_slice_SS.lib
