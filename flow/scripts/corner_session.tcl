@@ -4,8 +4,11 @@
 # name the corner, the database read and written (none for reports only), the
 # stage and the mode whose constraints are read (func unless named). At
 # cts the session times on placement parasitics, and with a database to write
-# it repairs hold and legalizes; at final it reads the level's SPEF and only
-# reports. The reports carry the stage and corner in their names.
+# it repairs hold and legalizes; at grt it times on the global routes kept in
+# the database, and with a database to write it repairs hold, legalizes,
+# routes the changed nets again and, where SESSION_FILL is 1, places decap
+# and filler; at final it reads the level's SPEF and only reports. The
+# reports carry the stage and corner in their names.
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scripts/sdc.tcl
 source $flow_dir/scripts/corners.tcl
@@ -26,6 +29,23 @@ switch -- $stage_name {
   cts {
     set_wire_rc -clock -layer $clock_estimate_layer
     estimate_parasitics -placement
+  }
+  grt {
+    # The level's global routing settings, as the global routing stage reads
+    # them
+    if {[file exists $flow_dir/$level/routing.tcl]} {
+      source $flow_dir/$level/routing.tcl
+    }
+    if {![info exists global_route_options]} {
+      set global_route_options {}
+    }
+    if {![info exists route_hold_margin]} {
+      set route_hold_margin $hold_margin
+    }
+    set_wire_rc -clock -layer $clock_estimate_layer
+    source $flow_dir/scripts/grt_layers.tcl
+    global_routing_layers
+    estimate_parasitics -global_routing
   }
   final {
     read_spef $out_dir/7_final.spef
@@ -55,6 +75,28 @@ if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
   check_placement -verbose -report_file_name $out_dir/reports/cts_violations_$corner.rpt
   estimate_parasitics -placement
   global_connect
+}
+
+if {$stage_name eq "grt" && $::env(SESSION_OUT) ne ""} {
+  set_placement_padding -global -left $repair_padding -right $repair_padding
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  source $flow_dir/scripts/port_branches.tcl
+  hold_port_nets 1
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  hold_port_nets 0
+  global_route {*}$global_route_options -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route {*}$global_route_options -end_incremental \
+    -congestion_report_file $out_dir/reports/grt_congestion_${mode}_$corner.rpt
+  # check_placement stops the session with DPL-0033 on any violation
+  check_placement -verbose -report_file_name $out_dir/reports/grt_violations_${mode}_$corner.rpt
+  if {[info exists ::env(SESSION_FILL)] && $::env(SESSION_FILL)} {
+    filler_placement [concat $decap_cells $fill_cells]
+  }
+  global_connect
+  estimate_parasitics -global_routing
 }
 
 if {$mode eq "func"} {

@@ -77,6 +77,44 @@ global_route {*}$global_route_options -end_incremental -congestion_report_file $
 # check_placement stops the session with DPL-0033 on any violation
 check_placement -verbose -report_file_name $out_dir/reports/grt_violations.rpt
 
+# Hold at the corners apart
+# A level that sets corners_apart loads only its repair corners here, so
+# the fast corner's hold was last repaired at the clock tree stage. The top
+# of run top_route_15 missed hold by 33.0 ps at FF once routed, against
+# 19.9 ps at SS, after this stage's 1,904 slew buffers and setup repair.
+# Hold at each corner of corners_apart, and in shift at FF and SS, is
+# repaired on the global routes in a session of that corner alone
+# (flow/scripts/corner_session.tcl), and the last session places the decap
+# and filler. Each session routes its changed nets again.
+if {[info exists corners_apart]} {
+  source $flow_dir/scripts/corners.tcl
+  write_checkpoint $out_dir/6_grt.session.odb
+  set db $out_dir/6_grt.session.odb
+  set sessions {}
+  foreach corner $corners_apart {
+    lappend sessions [list $corner func]
+  }
+  foreach corner {FF SS} {
+    lappend sessions [list $corner shift]
+  }
+  set index 0
+  foreach session $sessions {
+    lassign $session corner mode
+    incr index
+    set ::env(SESSION_FILL) [expr {$index == [llength $sessions]}]
+    set next $out_dir/6_grt.${mode}_$corner.odb
+    run_corner_session $corner $db $next grt $mode
+    file delete $db
+    set db $next
+  }
+  unset ::env(SESSION_FILL)
+  foreach corner $stage_report_corners {
+    run_corner_session $corner $db "" grt
+  }
+  file rename -force $db $out_dir/6_grt.odb
+  exit 0
+}
+
 # Decap and filler
 # The gaps between cells take decap cells now, before detailed routing, and
 # filler closes the gaps that no decap cell fits.
