@@ -33,6 +33,14 @@ set eco_setup_swap_endpoints 100
 set eco_block_edge_keepout 0.15
 set eco_block_edge_reach 1.0
 
+# Hold by clock Vt swaps
+# With the rounds held back, the swap session moves the buffer that drives a
+# hold-missing capture register's clock one flavour faster, as in the slice,
+# and keeps the swap only where no corner's setup falls below its margin
+# (flow/scripts/eco.tcl, swap_hold_capture_clocks). The session loads the
+# corners that share one, SS and TT, so that FF is not judged by it.
+set eco_hold_clock_swap_passes 2
+
 # Violations that a round's route leaves do not stop the stage: the routed
 # database goes on to the final stage, and the top's sign-off run reports
 # them.

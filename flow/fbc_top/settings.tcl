@@ -154,6 +154,18 @@ set cts_cluster_diameter 30
 # about 170 ps later and took 800 more hold cells (run top_cts_4).
 set cts_gate_cluster_size 4
 set cts_gate_cluster_diameter 60
+# The routed and extracted top of run top_route_15 had 178 register clock
+# pins over the 60 ps clock-pin slew limit at TT (worst 143.05 ps at
+# u_tile0.entry_data[282]_reg/CLK) and 163 pins of its clock network over the
+# constraints' 75 ps clock-path limit at SS, on the leaves of the tile entry
+# registers' cloned gate nets, whose registers spread along the south strip,
+# and on u_axi0.stage_data_q. Clock nets with a load pin over 60 ps at SS on
+# estimated wires are split behind new buffers where a load lies more than
+# 8 um from the driver, as in the slice, whose routed pins stood at most
+# 13% over its target of 66 ps (run slice_route_10).
+set clock_split_target 60
+set clock_split_reach 8
+set clock_split_passes 4
 set hold_margin 10
 set hold_buffer_percent 30
 # Flops on the port inputs' nets get a buffer of their own, and hold repair
@@ -210,6 +222,15 @@ set block_tree_spacing 70
 # 23 ps of hold slack at FF at worst (run top_cts_4).
 set block_tree_offset 75
 set balance_buffer BUFx2_ASAP7_75t_R
+# Port registers that still stand more than 20 ps from their mean join a
+# leaf near it within 30 um, as in the slice. On the routed top of run
+# top_route_15 18 of the 1,355 port registers stood up to 51.36 ps from
+# the mean at SS, against the 47.15 ps of 5% of the period, and the
+# port paths missed setup where the capture register came early
+# (axi1_wready into u_axi1.axi_wdata) and hold where it came late
+# (axi1_awready, the tile port registers).
+set port_skew_tolerance 20
+set port_gather_reach 30
 # Group arrivals before repair are reported at each corner.
 set clock_group_corners {SS TT FF}
 # After the groups, the divider's clock pin and the test select's clk input
@@ -243,6 +264,10 @@ set layer_adjustment 0.25
 # be changed after the route.
 set route_setup_margin 30
 set route_slew_margin 40
+# Hold after global routing aims 20 ps past the limit at SS, in place of the
+# clock tree's 10 ps: the top of run top_route_15 held +10.3 ps at SS after
+# global routing and -19.9 ps at SS once routed and extracted.
+set route_hold_margin 20
 # The detailed route stops after pass 14, counting from 0, at the top's
 # pinned 14 threads: the router runs passes 0 to route_iterations, so that
 # 15 ran pass 15 as well (run top_route_12). Below 100 violations the router
