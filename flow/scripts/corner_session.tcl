@@ -61,15 +61,22 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 
-if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
+# Hold repair to a margin, with the delay cells freed and the port nets left
+# to their branches (flow/scripts/port_branches.tcl)
+proc repair_session_hold {margin} {
+  global repair_padding hold_cells hold_buffer_percent flow_dir
   set_placement_padding -global -left $repair_padding -right $repair_padding
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
   }
   source $flow_dir/scripts/port_branches.tcl
   hold_port_nets 1
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
   hold_port_nets 0
+}
+
+if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
+  repair_session_hold $hold_margin
   detailed_placement -max_displacement $max_displacement
   # check_placement stops the session with DPL-0033 on any violation
   check_placement -verbose -report_file_name $out_dir/reports/cts_violations_$corner.rpt
@@ -78,14 +85,7 @@ if {$stage_name eq "cts" && $::env(SESSION_OUT) ne ""} {
 }
 
 if {$stage_name eq "grt" && $::env(SESSION_OUT) ne ""} {
-  set_placement_padding -global -left $repair_padding -right $repair_padding
-  if {[info exists hold_cells]} {
-    unset_dont_use $hold_cells
-  }
-  source $flow_dir/scripts/port_branches.tcl
-  hold_port_nets 1
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-  hold_port_nets 0
+  repair_session_hold $route_hold_margin
   global_route {*}$global_route_options -start_incremental
   detailed_placement -max_displacement $max_displacement
   global_route {*}$global_route_options -end_incremental \
