@@ -646,9 +646,16 @@ proc clock_pin_gate {iterm} {
   return ""
 }
 
-proc gather_port_registers {tolerance reach} {
+proc gather_port_registers {tolerance reach {exclude {}}} {
   estimate_parasitics -placement
   set pins [port_register_clock_pins]
+  # Clock pins named in exclude (instance/pin) stay where they are.
+  foreach iterm [dict keys $pins] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$name in $exclude || [string map {\\ {}} $name] in $exclude} {
+      dict unset pins $iterm
+    }
+  }
   # Port registers are judged against the mean of the registers of their own
   # clocks: at the top the divided cfg_clk's port registers have a mean of
   # their own.

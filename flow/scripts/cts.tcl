@@ -144,10 +144,14 @@ if {[info exists divided_clock]} {
 
 # Port registers
 # A level that sets port_skew_tolerance moves port registers that stand
-# further than that from the port registers' mean onto a leaf near it.
+# further than that from the port registers' mean onto a leaf near it. The
+# divided clock's register stays where its alignment put it: on the top's
+# first such run it stood at 473.8 ps, early by design, and joined a clk
+# leaf at the mean, which left the cfg_clk registers 459.2 ps late.
 if {[info exists port_skew_tolerance]} {
+  set exclude [expr {[info exists divided_clock] ? [list [dict get $divided_clock register]] : {}}]
   set handle [open $out_dir/reports/cts_port_registers.txt w]
-  puts $handle [join [gather_port_registers $port_skew_tolerance $port_gather_reach] "\n"]
+  puts $handle [join [gather_port_registers $port_skew_tolerance $port_gather_reach $exclude] "\n"]
   close $handle
 }
 detailed_placement -max_displacement $max_displacement
