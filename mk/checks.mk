@@ -128,7 +128,7 @@ OWN_RESULTS := $(foreach level,$(LEVELS),build/checks/$(level)/slvt_share.txt bu
   build/checks/fbc_top/channel_width.txt build/checks/design/flat_timing.txt build/checks/design/port_skew.txt \
   build/checks/fbc_slice/scan_shift.txt build/checks/fbc_top/scan_shift.txt build/checks/design/fourstate.txt
 
-# The levels build side by side: the top on the slice's clock tree views while
+# The levels build side by side: the top on the slice's committed views while
 # the slice routes, and the slice's sign-off while the top routes.
 SIGNOFF_JOBS_fbc_slice ?= 3
 SIGNOFF_JOBS_fbc_top ?= $(SIGNOFF_JOBS)
