@@ -436,8 +436,22 @@ own output is over, moves behind a new buffer of the tree's sizes at the
 half's centre (flow/fbc_slice/settings.tcl, flow/scripts/clock_balance.tcl).
 In ``slice_route_10`` this took 35 buffers in two passes: on the clk port's
 net, the roots of five gated trees, the net of the delay buffer ahead of
-two SRAMs' clocks, ten leaf nets, and one net of the first pass's. The top
-does not split its clock nets.
+two SRAMs' clocks, ten leaf nets, and one net of the first pass's.
+
+The top splits its clock nets the same way at 60 ps at SS
+(flow/fbc_top/settings.tcl). The routed top of ``top_route_15``, which did
+not, had 178 register clock pins over sign-off's 60 ps at TT, up to
+143.05 ps, on the leaves of the tile entry registers' gate clones, whose
+registers spread along the south strip. On the top of ``top_route_16`` the
+split took 314 buffers on 147 nets in three passes, most of them on the
+tile ports' head, entry and port clocks, and left no net over 60 ps on
+estimated wires (build/fbc_top/reports/cts_split.txt). Nets are looked up by
+their database names, which keep a backslash before each bus index of a
+plain net's name. The split comes after the slices' own tree is aligned, so
+that it and the balance after it moved the top's register groups to the
+slices' arrival: on ``top_route_16`` the slices stand at 911.0 ps and the
+clk groups at 892.5 to 922.9 ps at SS, where the alignment had set the
+slices 75 ps after the latest group.
 
 The top's clock is balanced the same way. The slices are clocked by a tree
 of their own from the ``clk`` pin, a BUFx12f at least every 70 um, set so
@@ -461,6 +475,26 @@ registers, and the early split leaves most of each clock path outside the
 common path, where the derates count, so it lost setup at SS against the
 balance on both netlists it was tried on (runs/top_cts_6.rst), and the
 balance stays.
+
+Port registers that stand more than 20 ps from the mean arrival of their
+clock's port registers after the balance join a leaf of the same clock and
+clock gate within 30 um whose registers lie within 10 ps of that mean, in
+both levels (``port_skew_tolerance``). The top's ``cfg_clk`` port
+registers have a mean of their own.
+
+At the top, which times FF apart from SS, the global route stage repairs
+hold at SS with the stage's parasitics and then, in a session of each
+corner alone on the global routes kept in the database, hold at FF in func
+and at FF and SS in shift, each to 20 ps (``route_hold_margin``); each
+session routes its changed nets again, and the last places the decap and
+filler (flow/scripts/corner_session.tcl). Before this, FF hold was last
+repaired at the clock tree stage, ahead of the global route stage's 1,904
+slew buffers and its setup repair, and the routed top of ``top_route_15``
+missed hold by 33.0 ps at FF. The FF session times FF alone, so its hold
+buffers take no account of setup at SS: on the top of ``top_route_16`` it
+added 991 buffers for 1,172 endpoints below 20 ps at FF and took the SS
+setup from -28.8 to -179.8 ps, mostly on ``u_axi1.axi_wdata``
+(runs/top_route_16.rst).
 
 Hold repair at the clock tree and after global routing leaves the nets of
 the data input ports and of their input buffers alone, after each flop and
@@ -800,17 +834,17 @@ Build order
 ``make signoff`` builds both levels side by side (make -j 3). The top does
 not wait for the slice's route, which takes about an hour and a half: its
 floorplan, grid, placement, clock tree, global route and detailed route take
-the slice's views of the clock tree stage (build/fbc_slice/views_cts/), one
-timing model a corner, each written in a session of its own on placement
-parasitics. On the slice of ``slice_route_5`` these models gave the clock
-insertion delay within 2.0 ps at SS and 5.5 ps at FF of the routed slice's,
-and output arcs 10 to 136 ps slower at SS, so that the top is built against
-a slice a little slower than the routed one. The abstract blocks every
-occupied layer over the whole outline, because the routed slice's wires
-reach to 0.3 um of its edge while the clock tree stage's cells end at the
-core. The routed abstract blocks the same, so that both are one file and
-the top's sign-off reads the abstract that its layout was made with. The top's engineering change and final stages, its GDS, the own
-checks and sign-off take the routed slice's views.
+the slice's hand-off, the routed views committed in views/fbc_slice/ (one
+timing model a corner, each written in a session of its own), by default
+(SLICE_VIEW_SET=committed in the Makefile). The slice rebuilt from the same
+commit writes the same views, and both the top's sign-off run (its rebuilt
+check) and ``make check-handoff`` compare the committed views with the
+build's. The top's engineering change and final stages, its GDS, the own
+checks and sign-off take the routed slice's views of the build.
+SLICE_VIEW_SET=cts builds the top on the views of the slice's clock tree
+stage instead, which on commit 2d5f3b0 gave clock-to-output at FF 16 ps
+later than the routed views on average, and SLICE_VIEW_SET=route waits for
+the slice routed in the same build folder.
 
 The threads are pinned per stage (slice 6, top 8, the top's detailed route
 14), because a stage repeats exactly only at a fixed count. The top's

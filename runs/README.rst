@@ -117,6 +117,10 @@ slice_route_10     slice  2d5f3b0 (30) clock tree   +1.1     0.0        +12.4   
 slice_route_10     slice  2d5f3b0 (30) global route +14.8    0.0        +18.7    0         --    7,264 um2 cells, 58.69%
 slice_route_10     slice  2d5f3b0 (30) final        +2.5     0.0        +5.4     0         0     7,264 um2 cells, 58.69%; SIGNOFF
                                                                                                   PASS; views as committed
+top_route_16       top    2d5f3b0 (31) placement    +0.1     0.0        +13.8    --        --    9,393 um2 cells, 76.82%
+top_route_16       top    2d5f3b0 (31) clock tree   -269.1   -56,935    +10.0    --        --    73,459 cells without fill
+top_route_16       top    2d5f3b0 (31) global route -179.8   -32,824    +20.0    0         --    76,457 cells without fill; hold
+                                                                                                  at SS and FF
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -261,6 +265,13 @@ clock-path limit by the ECO stage's swaps and the own check, and a hold
 miss mended by a faster flavour of the capture register's clock buffer
 (runs/slice_route_10.rst). The final row gives setup at SS and hold at FF,
 extracted, after the ECO stage's Vt swaps.
+
+(31) The flow of commit 51f3bde from an empty build folder on a new
+machine: the top on the slice's committed views, with clock nets over 60 ps
+at SS split, port registers gathered to their clock's mean, and hold
+repaired at FF in func and at FF and SS in shift after global routing
+(runs/top_route_16.rst). The global route row gives setup at SS after the
+FF session's hold buffers, and hold at the worse of SS and FF.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -410,3 +421,7 @@ Records
   limit, read in full on ``slice_route_9`` (62 pins over at SS) and on the
   slice with its clock nets split (none over), the ECO stage's clock swap
   for a 1.0 ps hold miss, its own checks and its whole sign-off run.
+* top_route_16.rst: the top of commit 2d5f3b0 on the slice's committed
+  views of ``slice_route_10``, with its clock nets split, its port
+  registers gathered and hold repaired at FF and in shift after global
+  routing: the stages to the global route.
