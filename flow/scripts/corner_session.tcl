@@ -8,7 +8,9 @@
 # the database, and with a database to write it repairs hold, legalizes,
 # routes the changed nets again and, where SESSION_FILL is 1, places decap
 # and filler; at final it reads the level's SPEF and only reports. The
-# reports carry the stage and corner in their names.
+# reports carry the stage and corner in their names. SESSION_WITH names
+# corners loaded beside the session's own, so that its hold repair keeps
+# their setup.
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/scripts/sdc.tcl
 source $flow_dir/scripts/corners.tcl
@@ -16,7 +18,11 @@ source $flow_dir/scripts/corners.tcl
 set corner $::env(SESSION_CORNER)
 set stage_name $::env(SESSION_STAGE)
 set mode [expr {[info exists ::env(SESSION_MODE)] ? $::env(SESSION_MODE) : "func"}]
-read_kit_corner $corner
+if {[info exists ::env(SESSION_WITH)] && $::env(SESSION_WITH) ne ""} {
+  read_kit [concat $::env(SESSION_WITH) $corner]
+} else {
+  read_kit_corner $corner
+}
 read_db $::env(SESSION_IN)
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

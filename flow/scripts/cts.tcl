@@ -77,6 +77,19 @@ if {[info exists clock_structure_buffer]} {
   close $handle
 }
 
+# Clock nets with a load pin over the level's target at the slow corner are
+# split behind new buffers, before the groups are balanced and before the
+# blocks' own tree is set 75 ps after the latest group: on the top of run
+# top_route_16 the split came after that tree, and the split and the
+# balance brought the register groups up to the slices' arrival. The
+# blocks' clock pins are off the tree while it is split.
+if {[info exists clock_split_target]} {
+  set handle [open $out_dir/reports/cts_split.txt w]
+  puts $handle [join [split_slow_clock_nets $clock_split_target $clock_split_reach $clock_split_passes \
+    $cts_buffers $cts_root_buffer] "\n"]
+  close $handle
+}
+
 if {[info exists block_tree_buffer]} {
   set tree_input [build_block_clock_tree $block_tree_port $block_clock_pins $block_tree_buffer \
     $block_tree_spacing]
@@ -85,15 +98,6 @@ if {[info exists block_tree_buffer]} {
   puts $handle "[llength $block_clock_pins] block clock pins, $::block_tree_index buffers"
   puts $handle [align_block_tree $tree_input $block_tree_port $block_tree_offset $balance_unit_delay \
     $balance_buffer $exclude]
-  close $handle
-}
-
-# Clock nets with a load pin over the level's target at the slow corner are
-# split behind new buffers, before the groups are balanced.
-if {[info exists clock_split_target]} {
-  set handle [open $out_dir/reports/cts_split.txt w]
-  puts $handle [join [split_slow_clock_nets $clock_split_target $clock_split_reach $clock_split_passes \
-    $cts_buffers $cts_root_buffer] "\n"]
   close $handle
 }
 

@@ -83,9 +83,15 @@ check_placement -verbose -report_file_name $out_dir/reports/grt_violations.rpt
 # of run top_route_15 missed hold by 33.0 ps at FF once routed, against
 # 19.9 ps at SS, after this stage's 1,904 slew buffers and setup repair.
 # Hold at each corner of corners_apart, and in shift at FF and SS, is
-# repaired on the global routes in a session of that corner alone
+# repaired on the global routes in a session of its own
 # (flow/scripts/corner_session.tcl), and the last session places the decap
-# and filler. Each session routes its changed nets again.
+# and filler. Each session routes its changed nets again. The functional
+# sessions load the repair corners beside their own, so that their hold
+# buffers keep the repair corners' setup: an FF session alone added 991 hold
+# buffers on the top of run top_route_16 and took SS setup from -28.8 to
+# -179.8 ps. With SS loaded, FF reads clk to cfg_clk hold paths against the
+# slow latency up to the divider (flow/scripts/corners.tcl), so those paths
+# may take hold cells that FF alone does not need.
 if {[info exists corners_apart]} {
   source $flow_dir/scripts/corners.tcl
   write_checkpoint $out_dir/6_grt.session.odb
@@ -102,12 +108,13 @@ if {[info exists corners_apart]} {
     lassign $session corner mode
     incr index
     set ::env(SESSION_FILL) [expr {$index == [llength $sessions]}]
+    set ::env(SESSION_WITH) [expr {$mode eq "func" ? $repair_corners : ""}]
     set next $out_dir/6_grt.${mode}_$corner.odb
     run_corner_session $corner $db $next grt $mode
     file delete $db
     set db $next
   }
-  unset ::env(SESSION_FILL)
+  unset ::env(SESSION_FILL) ::env(SESSION_WITH)
   foreach corner $stage_report_corners {
     run_corner_session $corner $db "" grt
   }
