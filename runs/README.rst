@@ -424,4 +424,5 @@ Records
 * top_route_16.rst: the top of commit 2d5f3b0 on the slice's committed
   views of ``slice_route_10``, with its clock nets split, its port
   registers gathered and hold repaired at FF and in shift after global
-  routing: the stages to the global route.
+  routing: the stages to the global route, whose FF session cost 151 ps of
+  SS setup, and the detailed route stopped in its first pass.

@@ -5,7 +5,10 @@ The RTL of commit 2d5f3b0, with the ENABLE mend and the six-slot write
 engines, on the flow of commit 51f3bde, from an empty build folder on a new
 machine: ``make pdn`` and ``make grt LEVEL=fbc_top``, then ``make route
 LEVEL=fbc_top -o build/fbc_slice/6_route.odb``, so that the route began
-while the slice's route (run ``slice_route_11``) went on. The top's stages
+while the slice's route went on. The detailed route was stopped in its
+first pass after 66 minutes, since the global route ended 179.8 ps short of
+setup at SS, far from met; run ``top_route_17`` takes the top again from
+the clock tree stage with the causes mended (below). The top's stages
 read the slice's committed hand-off views (views/fbc_slice, the routed
 views of ``slice_route_10``), now the Makefile's default
 (SLICE_VIEW_SET=committed).
@@ -86,3 +89,16 @@ stage ended at -179.8 ps at SS (TNS -32.8 ns), on ``u_axi1.axi_wdata``
 and ``u_tile0.head_data``, where HB4 cells on the common part of the worst
 paths add up to 120 ps each at SS (reports/grt_SS_setup_SS.rpt). FF setup
 is +134.5 ps. The stage ended with 76,457 cells without fill.
+
+What follows
+------------
+
+Two causes, both mended in commit 36812b2 for run ``top_route_17``:
+
+- The FF session's hold buffers: the stage's functional sessions now load
+  SS beside their own corner, so that hold repair keeps SS setup.
+- The split after the slices' tree: the clock tree stage now splits before
+  it sets the slices' tree 75 ps after the latest register group.
+
+The main setup repair's -28.8 ps at SS (+2.3 ps in ``top_route_15``) was
+not traced further in this run.
