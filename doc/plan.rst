@@ -447,11 +447,10 @@ split took 314 buffers on 147 nets in three passes, most of them on the
 tile ports' head, entry and port clocks, and left no net over 60 ps on
 estimated wires (build/fbc_top/reports/cts_split.txt). Nets are looked up by
 their database names, which keep a backslash before each bus index of a
-plain net's name. The split comes after the slices' own tree is aligned, so
-that it and the balance after it moved the top's register groups to the
-slices' arrival: on ``top_route_16`` the slices stand at 911.0 ps and the
-clk groups at 892.5 to 922.9 ps at SS, where the alignment had set the
-slices 75 ps after the latest group.
+plain net's name. The split comes before the slices' own tree is set 75 ps
+after the latest register group. On ``top_route_16`` it came after, and
+the split and the balance brought the clk groups to 892.5 to 922.9 ps at
+SS, about the slices' 911.0 ps.
 
 The top's clock is balanced the same way. The slices are clocked by a tree
 of their own from the ``clk`` pin, a BUFx12f at least every 70 um, set so
@@ -483,18 +482,19 @@ both levels (``port_skew_tolerance``). The top's ``cfg_clk`` port
 registers have a mean of their own.
 
 At the top, which times FF apart from SS, the global route stage repairs
-hold at SS with the stage's parasitics and then, in a session of each
-corner alone on the global routes kept in the database, hold at FF in func
-and at FF and SS in shift, each to 20 ps (``route_hold_margin``); each
+hold at SS with the stage's parasitics and then, in sessions of their own
+on the global routes kept in the database, hold at FF in func, with SS
+loaded beside it so that the repair keeps SS setup, and at FF and SS in
+shift, each corner alone; each to 20 ps (``route_hold_margin``). Each
 session routes its changed nets again, and the last places the decap and
 filler (flow/scripts/corner_session.tcl). Before this, FF hold was last
 repaired at the clock tree stage, ahead of the global route stage's 1,904
 slew buffers and its setup repair, and the routed top of ``top_route_15``
-missed hold by 33.0 ps at FF. The FF session times FF alone, so its hold
-buffers take no account of setup at SS: on the top of ``top_route_16`` it
-added 991 buffers for 1,172 endpoints below 20 ps at FF and took the SS
-setup from -28.8 to -179.8 ps, mostly on ``u_axi1.axi_wdata``
-(runs/top_route_16.rst).
+missed hold by 33.0 ps at FF. An FF session with FF alone added 991 hold
+buffers on the top of ``top_route_16`` and took the SS setup from -28.8 to
+-179.8 ps (runs/top_route_16.rst). With SS loaded, FF reads the clk to
+``cfg_clk`` hold paths against the slow latency up to the divider, so those
+paths may take hold cells that FF alone does not need.
 
 Hold repair at the clock tree and after global routing leaves the nets of
 the data input ports and of their input buffers alone, after each flop and
