@@ -117,6 +117,8 @@ slice_route_10     slice  2d5f3b0 (30) clock tree   +1.1     0.0        +12.4   
 slice_route_10     slice  2d5f3b0 (30) global route +14.8    0.0        +18.7    0         --    7,264 um2 cells, 58.69%
 slice_route_10     slice  2d5f3b0 (30) final        +2.5     0.0        +5.4     0         0     7,264 um2 cells, 58.69%; SIGNOFF
                                                                                                   PASS; views as committed
+slice_route_11     slice  2d5f3b0 (31) final        +2.5     0.0        +5.4     0         0     7,264 um2 cells, 58.69%; views as
+                                                                                                  committed; no sign-off run
 top_route_16       top    2d5f3b0 (31) placement    +0.1     0.0        +13.8    --        --    9,393 um2 cells, 76.82%
 top_route_16       top    2d5f3b0 (31) clock tree   -269.1   -56,935    +10.0    --        --    73,459 cells without fill
 top_route_16       top    2d5f3b0 (31) global route -179.8   -32,824    +20.0    0         --    76,457 cells without fill; hold
@@ -421,6 +423,9 @@ Records
   limit, read in full on ``slice_route_9`` (62 pins over at SS) and on the
   slice with its clock nets split (none over), the ECO stage's clock swap
   for a 1.0 ps hold miss, its own checks and its whole sign-off run.
+* slice_route_11.rst: the slice of commit 2d5f3b0 built again from an
+  empty folder on the flow of commit 51f3bde, with the figures and views of
+  ``slice_route_10``.
 * top_route_16.rst: the top of commit 2d5f3b0 on the slice's committed
   views of ``slice_route_10``, with its clock nets split, its port
   registers gathered and hold repaired at FF and in shift after global
