@@ -350,10 +350,23 @@ and medium where a margin or a rate is lost.
        repaired with SS and FF in one session kept the clock tree's SS
        setup at -47.3 ps (TNS -0.81 ns) against -203.8 ps (-59.23 ns), for
        -39.5 and -23.0 ps of hold at SS and FF read alone; it has not yet
-       been carried through global routing (runs/top_cts_7.rst).
+       been carried through global routing (runs/top_cts_7.rst). The routed
+       top of ``top_route_15`` missed clock-pin slew (143.05 ps at TT
+       against 60 ps, on the tile entry registers' leaves) and port-register
+       skew (51.36 ps at SS against 47.15 ps). The clock tree stage now
+       splits the top's clock nets over 60 ps at SS, before the slices' own
+       tree is set, and moves port registers more than 20 ps from their
+       clock's mean onto a leaf near it; on ``top_route_16`` that left no
+       clock net over 60 ps and the port registers within 36.5 ps of their
+       mean, on estimated wires. Hold at FF after global routing is now
+       repaired in a session with SS loaded beside FF, since FF alone cost
+       151 ps of SS setup there (runs/top_route_16.rst). No routed top has
+       been read with these changes.
      - Runs ``top_cts_5``, ``top_cts_6`` and ``top_cts_7``, with the
        stage's per-corner group reports (reports/clock_groups_SS.txt, _TT
-       and _FF); ``top_route_7`` and ``top_route_8``; open in signoff/pending (``fbc_top:clocks``,
+       and _FF); ``top_route_7``, ``top_route_8`` and ``top_route_15``; the
+       clock tree and global route stages of ``top_route_16``; open in
+       signoff/pending (``fbc_top:clocks``,
        ``fbc_top:slack``, ``port_skew``)
    * - R24
      - The slice's port constraints give every minimum delay as 0 ps from
@@ -596,14 +609,12 @@ and medium where a margin or a rate is lost.
      - Partly fixed. Each level's stages run at a pinned thread count (slice
        6, top 8, the top's detailed route 14), so a stage repeats exactly,
        and each stage's start and end go to build/LEVEL/logs/times.txt. The
-       top is now built on the slice's clock tree views (build/fbc_slice/
-       views_cts/, one model a corner in a session of its own, the abstract
-       blocking each occupied layer over the whole outline), which on the
-       slice of ``slice_route_5`` gave the insertion delay within 2.0 ps at
-       SS and 5.5 ps at FF of the routed views'. ``make signoff`` builds the
-       levels with make -j 3: the top's stages to global routing run beside
-       the slice's route, the top's detailed route waits for the slice's,
-       and the slice's sign-off runs beside the top's route. The top's ECO
+       top is built on the slice's committed hand-off views
+       (views/fbc_slice, the routed views of ``slice_route_10``), so that
+       its stages do not wait for the slice's route, which a rebuilt slice
+       must reproduce (the rebuilt check of sign-off). ``make signoff``
+       builds the levels with make -j 3, and the slice's sign-off runs
+       beside the top's route. The top's ECO
        and final stages, GDS and sign-off take the routed views. In
        ``top_route_8`` the slice took 1 h 57 min to its views and the top
        2 h 46 min from synthesis to GDS. The top was started by hand 49 min
