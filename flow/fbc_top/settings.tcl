@@ -268,6 +268,16 @@ set route_slew_margin 40
 # clock tree's 10 ps: the top of run top_route_15 held +10.3 ps at SS after
 # global routing and -19.9 ps at SS once routed and extracted.
 set route_hold_margin 20
+# Hold at FF after global routing (flow/scripts/grt.tcl, route_hold_apart)
+# stays off. Its buffers go on the port input paths, such as axi1_awready to
+# u_axi1.axi_awaddr, whose FF hold and SS setup windows do not overlap with
+# the clock tree as it stands: with FF alone the stage ended at -179.8 ps of
+# SS setup (run top_route_16), and with SS loaded beside FF at -217.0 ps,
+# the cfg_clk ports then reading hold misses of up to -455 ps that FF alone
+# does not have (run top_route_17). Without it the stage ended at +2.3 ps
+# of SS setup and the routed top missed FF hold by 33.0 ps (run
+# top_route_15).
+set route_hold_apart 0
 # The detailed route stops after pass 14, counting from 0, at the top's
 # pinned 14 threads: the router runs passes 0 to route_iterations, so that
 # 15 ran pass 15 as well (run top_route_12). Below 100 violations the router

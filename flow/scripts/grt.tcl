@@ -91,8 +91,9 @@ check_placement -verbose -report_file_name $out_dir/reports/grt_violations.rpt
 # buffers on the top of run top_route_16 and took SS setup from -28.8 to
 # -179.8 ps. With SS loaded, FF reads clk to cfg_clk hold paths against the
 # slow latency up to the divider (flow/scripts/corners.tcl), so those paths
-# may take hold cells that FF alone does not need.
-if {[info exists corners_apart]} {
+# may take hold cells that FF alone does not need. A level with corners
+# apart turns the sessions on with route_hold_apart 1.
+if {[info exists corners_apart] && [info exists route_hold_apart] && $route_hold_apart} {
   source $flow_dir/scripts/corners.tcl
   write_checkpoint $out_dir/6_grt.session.odb
   set db $out_dir/6_grt.session.odb
