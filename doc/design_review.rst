@@ -358,15 +358,18 @@ and medium where a margin or a rate is lost.
        tree is set, and moves port registers more than 20 ps from their
        clock's mean onto a leaf near it; on ``top_route_16`` that left no
        clock net over 60 ps and the port registers within 36.5 ps of their
-       mean, on estimated wires. Hold at FF after global routing is now
-       repaired in a session with SS loaded beside FF, since FF alone cost
-       151 ps of SS setup there (runs/top_route_16.rst). No routed top has
-       been read with these changes.
+       mean, on estimated wires. Hold at FF repaired after global routing
+       cost SS setup on the port paths from the AXI ready inputs, whose FF
+       hold and SS setup windows do not overlap: with FF alone the stage
+       ended at -179.8 ps at SS, with SS loaded beside FF at -217.0 ps
+       (runs/top_route_16.rst, runs/top_route_17.rst), so that repair is
+       off at the top. No routed top has been read with the split and the
+       gathering.
      - Runs ``top_cts_5``, ``top_cts_6`` and ``top_cts_7``, with the
        stage's per-corner group reports (reports/clock_groups_SS.txt, _TT
        and _FF); ``top_route_7``, ``top_route_8`` and ``top_route_15``; the
-       clock tree and global route stages of ``top_route_16``; open in
-       signoff/pending (``fbc_top:clocks``,
+       clock tree and global route stages of ``top_route_16`` and
+       ``top_route_17``; open in signoff/pending (``fbc_top:clocks``,
        ``fbc_top:slack``, ``port_skew``)
    * - R24
      - The slice's port constraints give every minimum delay as 0 ps from

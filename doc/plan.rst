@@ -482,19 +482,18 @@ both levels (``port_skew_tolerance``). The top's ``cfg_clk`` port
 registers have a mean of their own.
 
 At the top, which times FF apart from SS, the global route stage repairs
-hold at SS with the stage's parasitics and then, in sessions of their own
-on the global routes kept in the database, hold at FF in func, with SS
-loaded beside it so that the repair keeps SS setup, and at FF and SS in
-shift, each corner alone; each to 20 ps (``route_hold_margin``). Each
-session routes its changed nets again, and the last places the decap and
-filler (flow/scripts/corner_session.tcl). Before this, FF hold was last
-repaired at the clock tree stage, ahead of the global route stage's 1,904
-slew buffers and its setup repair, and the routed top of ``top_route_15``
-missed hold by 33.0 ps at FF. An FF session with FF alone added 991 hold
-buffers on the top of ``top_route_16`` and took the SS setup from -28.8 to
--179.8 ps (runs/top_route_16.rst). With SS loaded, FF reads the clk to
-``cfg_clk`` hold paths against the slow latency up to the divider, so those
-paths may take hold cells that FF alone does not need.
+hold at SS only, to 20 ps (``route_hold_margin``), so FF hold is last
+repaired at the clock tree stage, ahead of the stage's slew buffers and
+setup repair; the routed top of ``top_route_15`` missed hold by 33.0 ps at
+FF. The stage can also repair hold at FF in func, with SS loaded beside FF,
+and at FF and SS in shift, in sessions of their own on the global routes
+kept in the database (``route_hold_apart``, flow/scripts/corner_session.tcl),
+but the top leaves this off: its FF hold buffers go on the port input paths
+from the AXI ready pins, whose FF hold and SS setup windows do not overlap
+with the clock tree as it stands. With FF alone the stage ended at
+-179.8 ps of SS setup (``top_route_16``), and with SS beside FF at
+-217.0 ps, where the ``cfg_clk`` ports read hold misses of up to -455 ps
+that FF alone does not have (``top_route_17``).
 
 Hold repair at the clock tree and after global routing leaves the nets of
 the data input ports and of their input buffers alone, after each flop and

@@ -123,6 +123,9 @@ top_route_16       top    2d5f3b0 (31) placement    +0.1     0.0        +13.8   
 top_route_16       top    2d5f3b0 (31) clock tree   -269.1   -56,935    +10.0    --        --    73,459 cells without fill
 top_route_16       top    2d5f3b0 (31) global route -179.8   -32,824    +20.0    0         --    76,457 cells without fill; hold
                                                                                                   at SS and FF
+top_route_17       top    2d5f3b0 (32) clock tree   -256.1   -50,212    +7.0     --        --    72,819 cells without fill
+top_route_17       top    2d5f3b0 (32) global route -217.0   -15,948    +20.0    0         --    76,040 cells without fill; hold
+                                                                                                  at SS and FF
 ================== ====== ============ ============ ======== ========== ======== ========= ===== ============================
 
 (1) With the AXI engine taken from the working tree while it was being
@@ -274,6 +277,11 @@ at SS split, port registers gathered to their clock's mean, and hold
 repaired at FF in func and at FF and SS in shift after global routing
 (runs/top_route_16.rst). The global route row gives setup at SS after the
 FF session's hold buffers, and hold at the worse of SS and FF.
+
+(32) The flow of commit 36812b2 on the placement of (31): the clock split
+before the slices' tree is set, and the FF hold session after global
+routing with SS loaded beside FF (runs/top_route_17.rst). The top was not
+routed.
 
 Area is the standard-cell area with taps, and the utilization counts the SRAMs
 (slice) or the slices (top) as signoff does. The top's own cells fill 11% of
@@ -431,3 +439,7 @@ Records
   registers gathered and hold repaired at FF and in shift after global
   routing: the stages to the global route, whose FF session cost 151 ps of
   SS setup, and the detailed route stopped in its first pass.
+* top_route_17.rst: the same top with the split before the slices' tree and
+  the FF hold session with SS loaded: 217 ps short of setup at SS after
+  global routing, on the port paths from the AXI ready inputs, and not
+  routed.

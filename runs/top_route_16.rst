@@ -8,7 +8,7 @@ LEVEL=fbc_top -o build/fbc_slice/6_route.odb``, so that the route began
 while the slice's route went on. The detailed route was stopped in its
 first pass after 66 minutes, since the global route ended 179.8 ps short of
 setup at SS, far from met; run ``top_route_17`` takes the top again from
-the clock tree stage with the causes mended (below). The top's stages
+the clock tree stage with two changes (below). The top's stages
 read the slice's committed hand-off views (views/fbc_slice, the routed
 views of ``slice_route_10``), now the Makefile's default
 (SLICE_VIEW_SET=committed).
@@ -93,10 +93,11 @@ is +134.5 ps. The stage ended with 76,457 cells without fill.
 What follows
 ------------
 
-Two causes, both mended in commit 36812b2 for run ``top_route_17``:
+Commit 36812b2 changed two things for run ``top_route_17``:
 
-- The FF session's hold buffers: the stage's functional sessions now load
-  SS beside their own corner, so that hold repair keeps SS setup.
+- The FF session's hold buffers: the stage's functional sessions load SS
+  beside their own corner. This did not keep SS setup (-217.0 ps,
+  runs/top_route_17.rst), and the sessions are now off at the top.
 - The split after the slices' tree: the clock tree stage now splits before
   it sets the slices' tree 75 ps after the latest register group.
 
